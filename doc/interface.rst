@@ -1,0 +1,342 @@
+=======================
+Ananas-TRG interface
+=======================
+
+This is what you see at the ports and registers of ``ananas_trg``. The function behind them is defined in the specification (Ananas-TRG specification).
+
+Ports
+=====
+
+All inputs other than the clocks and resets are sampled at the rising edge of their clock, and all outputs change after it. Time budgets are given for the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     -
+     - core clock, 120.24 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     -
+     - core reset, active low
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - south
+     -
+     - APB clock, 40 MHz
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     -
+     - APB reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     -
+     - bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static in func
+     - south
+     -
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - south
+     - 25% of the period
+     - chain inputs, chain 7 in the APB domain
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - south
+     - 25% of the period
+     - chain outputs
+   * - ``pad_data``
+     - in
+     - 320
+     - ``clk``
+     - west
+     - 3.3 ns
+     - one 40-bit frame word for each layer, layer l in bits 40l+39..40l
+   * - ``pad_valid``
+     - in
+     - 8
+     - ``clk``
+     - west
+     - 3.3 ns
+     - word valid, one bit a layer
+   * - ``pad_sof``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - 3.3 ns
+     - word 0 of every layer's frame
+   * - ``strip_valid``
+     - in
+     - 8
+     - ``clk``
+     - west
+     - 4.2 ns
+     - strip group valid, one bit a layer
+   * - ``strip_group``
+     - in
+     - 56
+     - ``clk``
+     - west
+     - 4.2 ns
+     - group number, 7 bits a layer
+   * - ``strip_charge``
+     - in
+     - 192
+     - ``clk``
+     - west
+     - 4.2 ns
+     - four 6-bit charges a layer
+   * - ``strip_bcid``
+     - in
+     - 96
+     - ``clk``
+     - west
+     - 4.2 ns
+     - BCID of the strips, 12 bits a layer
+   * - ``cand_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - 3.7 ns
+     - candidate valid, one cycle
+   * - ``cand_data``
+     - out
+     - 54
+     - ``clk``
+     - east
+     - 3.7 ns
+     - candidate fields, zero while ``cand_valid`` is low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 3
+     - ``apb_clk``
+     - south
+     - 12.5 ns
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_clk``
+     - south
+     - 12.5 ns
+     - byte address, bits 1..0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_clk``
+     - south
+     - 12.5 ns
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_clk``
+     - south
+     - 12.5 ns
+     - read data, valid while ``apb_pready`` is high in a read
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_clk``
+     - south
+     - 12.5 ns
+     - transfer complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_clk``
+     - south
+     - 12.5 ns
+     - unmapped address, valid with ``apb_pready``
+
+APB transfers
+=============
+
+The slave follows the APB protocol (AMBA APB, version 2.0 with ``PREADY`` and ``PSLVERR``, without ``PPROT`` and ``PSTRB``). Every transfer has at least one wait state, and their number is not fixed: a transfer to a core-domain register or to the band map takes a handshake through both clock domains, about six APB cycles. ``ID`` and ``STATUS`` are answered in the APB domain and are available while the core is in reset.
+
+An access to an address that is not in the map completes with ``apb_pslverr`` high, and a read of it returns zero. A write to a read-only register is ignored without an error, and a read of ``TMR_INJECT`` returns zero.
+
+Registers
+=========
+
+Counters are 16 bits wide, saturate at 65,535, and are cleared by writing any value. Triplicated registers are marked TMR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x41545200 (``base``), 0x41545201 (``final``)
+     - revision in bit 0
+   * - 0x004
+     - ``STATUS``
+     - mixed
+     - 0
+     - bit 0 ``CORE_RESET_SEEN``, set while the core reset is asserted, cleared by writing 1; bit 1 ``CORE_IN_RESET``, read only
+   * - 0x008
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 inverts band map parity bit 62 on writes, bit 1 inverts bit 63
+   * - 0x00C
+     - ``TMR_INJECT``
+     - WO
+     -
+     - bit k loads copy k of every TMR register with its reset value for one cycle
+   * - 0x010
+     - ``LAYER_ENABLE``
+     - RW, TMR
+     - 0xFF
+     - bits 7..0, pad layers that may pass
+   * - 0x014
+     - ``STRIP_ENABLE``
+     - RW, TMR
+     - 0xFF
+     - bits 7..0, strip layers that may be used in the fit
+   * - 0x018
+     - ``MIN_CHARGE``
+     - RW, TMR
+     - 4
+     - bits 5..0, least peak charge of a valid layer
+   * - 0x01C
+     - ``MIN_LAYERS``
+     - RW, TMR
+     - 4
+     - bits 3..0, least number of used layers
+   * - 0x020
+     - ``IP_SCALE``
+     - RW, TMR
+     - 0
+     - bits 11..0, IP-pointing slope per unit of position, in 1/4096
+   * - 0x024
+     - ``WINDOW``
+     - RW, TMR
+     - 127
+     - bits 6..0, largest accepted |Δ|
+   * - 0x028
+     - ``QUALITY_MAX``
+     - RW, TMR
+     - 255
+     - bits 7..0, largest accepted fit quality (used in ``final`` only)
+   * - 0x040
+     - ``CNT_CAND``
+     - counter
+     - 0
+     - candidates sent
+   * - 0x044
+     - ``CNT_MASKED``
+     - counter
+     - 0
+     - crossings with at least one enabled layer masked
+   * - 0x048
+     - ``CNT_PARITY``
+     - counter
+     - 0
+     - band map parity errors
+   * - 0x04C
+     - ``PARITY_ADDR``
+     - RO
+     - 0
+     - bits 7..0, tower ID of the last parity error
+   * - 0x050
+     - ``CNT_FEW_LAYERS``
+     - counter
+     - 0
+     - drops for too few used layers
+   * - 0x054
+     - ``CNT_WINDOW``
+     - counter
+     - 0
+     - drops outside the IP-pointing window
+   * - 0x058
+     - ``CNT_QUALITY``
+     - counter
+     - 0
+     - drops by the fit-quality cut
+   * - 0x05C
+     - ``CNT_STRIP_DROP``
+     - counter
+     - 0
+     - strip groups outside their arrival window or with a BCID above 3563
+   * - 0x060
+     - ``CNT_TMR``
+     - counter
+     - 0
+     - cycles in which the copies of a TMR register disagree
+   * - 0x800 + 8i
+     - ``BAND_MAP[i].LOW``
+     - RW
+     - not reset
+     - bits 31..0 of entry i
+   * - 0x804 + 8i
+     - ``BAND_MAP[i].HIGH``
+     - RW
+     - not reset
+     - write: bits 29..0 give entry bits 61..32; read: entry bits 63..32
+
+A band map entry is written in two transfers. A write of ``LOW`` is held in a staging register, and a write of ``HIGH`` writes the whole entry, with the staged low half and the parity bits, into the SRAM. A read of either half reads the entry from the SRAM. The band map is not cleared by any reset, so you must load it after power-up.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A strip write and a fetch read of one word at the same edge
+     - the read returns the written data
+   * - A strip write and the clear of its slot at the same edge
+     - the written bit is set, so the write wins
+   * - An APB band map access and the pipeline's band map read
+     - never at the same edge, the pipeline read goes first and the APB access waits one cycle
+   * - An APB band map write and a crossing that reads the same entry
+     - a write that has completed (``apb_pready`` high) before E0 of the crossing is seen by it, one that starts after E0 is not, and in between the order is free
+   * - An APB configuration write and the pipeline using that register
+     - the new value takes effect at one core edge, and each stage reads the register when it acts, so a crossing in flight during the write may see the old value in one stage and the new value in a later one
+   * - A core reset during traffic
+     - see the specification's section on resets; no candidate is sent for a crossing whose E0 lies before the core leaves reset
+   * - An APB reset during traffic
+     - the trigger is unaffected, candidates keep their fixed latency
+   * - The first cycle after a core reset
+     - a pad word 0 or a strip sampled at edge 3 (counting the first edge after ``rst_n`` rises as 1) is accepted, although no strip is accepted until the first crossing has passed its clear edge
+   * - The first cycle after an APB reset
+     - a transfer whose setup phase is sampled at edge 3 of ``apb_clk`` is accepted

@@ -1,0 +1,353 @@
+===========================
+Ananas-TRG specification
+===========================
+
+Ananas-TRG is the segment trigger of one chamber region of a muon endcap sector. Every bunch crossing it takes the pad frames of eight thin-gap chamber layers, finds a 3-of-4 pad coincidence in the pivot and in the confirm quadruplet, looks up the winning tower in a band map, fetches the strip charges of that band from eight charge buffers, computes a centroid in each layer, fits a straight line through the layers, and sends one 54-bit candidate. The sector trigger chip holds three copies of the block, one for each region, stacked north to south.
+
+The block is one flat level, ``ananas_trg``, on IHP SG13G2 with nine of the PDK's SRAMs. It runs on a 120.24 MHz core clock, three cycles for each 40.08 MHz bunch crossing, and answers every crossing a fixed 32 cycles after its last pad word. Two revisions are built from one tree: ``base``, whose fit-quality field is zero, and ``final``, which adds the fit-quality word and its cut. The revisions have the same outline, pins and latency.
+
+Ports and registers are listed in the interface description (Ananas-TRG interface). This document defines what the block computes and when, bit for bit, so that a model and a testbench can be written from it.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Functional period
+     - Scan shift period
+     - Drives
+   * - ``clk``
+     - ``core_clk``
+     - 8.316 ns (120.24 MHz)
+     - 40 ns
+     - every pipeline register and all nine SRAMs
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 25 ns (40 MHz)
+     - 40 ns
+     - the APB slave
+
+The two clocks are asynchronous. Every signal that crosses between them passes a two-stage synchronizer or is held stable by a handshake whose request and acknowledge are synchronized.
+
+``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are active low, asserted asynchronously and released through a two-stage reset synchronizer in their own domain. Counting the first rising edge of the clock after the reset input rises as edge 1, the domain leaves reset at edge 2, and inputs sampled at edge 3 and later are accepted. ``test_mode`` bypasses the synchronizers, so that a tester drives the resets directly. The three copies of the configuration registers take the core reset through a synchronizer each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - functional periods
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns on both clock ports
+
+Full scan is inserted after synthesis, with eight chains: chains 0 to 6 in the core domain and chain 7 in the APB domain. While ``scan_en`` is high, every clock gate is open and every SRAM's ``MEN`` is held low, so shifting never writes a memory.
+
+Data flow
+=========
+
+The pipeline is a fixed sequence of stages. A crossing enters it when its third pad word is sampled, and every stage takes exactly one core cycle, whether or not the crossing finds a tower. Edges are counted from E0, the rising edge of ``clk`` that samples word 2 of the crossing's pad frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+     - Unit
+   * - E0
+     - word 2 sampled at the pad port registers
+     - ``pad_frame``
+   * - E1
+     - CRC, header, valid and BCID range checks, pad hits assembled, pairwise BCID compares
+     - ``pad_frame``
+   * - E2
+     - BCID vote and layer mask
+     - ``pad_frame``
+   * - E3
+     - 3-of-4 majority in both quadruplets
+     - ``quad_majority``
+   * - E4
+     - pivot and confirm match
+     - ``tower_select``
+   * - E5
+     - tower selection, first stage
+     - ``tower_select``
+   * - E6
+     - tower selection, second stage
+     - ``tower_select``
+   * - E7
+     - tower loaded into the band map's pin registers
+     - ``band_map``
+   * - E8
+     - band map read edge
+     - ``band_map``
+   * - E9
+     - band map word captured
+     - ``band_map``
+   * - E10
+     - parity check and follow check, word 0 read addresses loaded into the pin registers of all eight buffers
+     - ``fetch_ctrl``, ``charge_buffer``
+   * - E11, E12
+     - word 1 and word 2 read addresses loaded into the pin registers
+     - ``charge_buffer``
+   * - E11 to E13
+     - read edges R0, R1 and R2
+     - ``charge_buffer``
+   * - E12 to E14
+     - capture registers beside the read pins
+     - ``charge_buffer``
+   * - E13 to E15
+     - written bit, tag check, bypass and zeroing of words 0, 1 and 2
+     - ``charge_buffer``
+   * - E14
+     - slot clear edge
+     - ``charge_buffer``
+   * - E16 to E19
+     - centroid: peak, neighbour sums, divide, position
+     - ``centroid``
+   * - E20
+     - position of a shared unit's second layer
+     - ``centroid``
+   * - E21 to E23
+     - fit: sums, products, numerators and denominator
+     - ``track_fit``
+   * - E24 to E27
+     - fit: divisions
+     - ``track_fit``
+   * - E28
+     - clamps and IP-pointing slope
+     - ``ip_window``
+   * - E29
+     - window check and angle
+     - ``ip_window``
+   * - E29 to E31
+     - fit quality in ``final`` (residuals, absolute sum, clip and cut), alignment in ``base``
+     - ``fit_quality``, ``cand_out``
+   * - E32
+     - candidate output register
+     - ``cand_out``
+
+Pad frames
+==========
+
+Each layer sends a 120-bit frame every crossing as three 40-bit words on ``pad_data[40l+39:40l]``, in consecutive cycles, most significant part first. ``pad_sof`` marks word 0 and is common to all layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame bits
+     - Word and bits
+     - Field
+   * - 119..116
+     - word 0, bits 39..36
+     - header, 4'hA
+   * - 115..20
+     - word 0 bits 35..0, word 1, word 2 bits 39..20
+     - pad hits 95..0 (pad i is frame bit 20+i)
+   * - 19..8
+     - word 2, bits 19..8
+     - BCID, 0 to 3563
+   * - 7..0
+     - word 2, bits 7..0
+     - CRC-8
+
+A word sampled with ``pad_sof`` high is word 0 and starts a frame. The next two sampled words are words 1 and 2. A ``pad_sof`` sampled in the place of word 1 or 2 abandons the frame in progress and starts a new one, so crossings enter the pipeline at least three cycles apart.
+
+A layer passes when all of the following hold, and is masked otherwise:
+
+- ``pad_valid[l]`` was high in all three words,
+- the header is 4'hA,
+- the CRC-8 over frame bits 119..8 (polynomial x^8+x^2+x+1, initial value zero, most significant bit first, no final inversion) equals frame bits 7..0,
+- the BCID is below 3564,
+- the layer is enabled in ``LAYER_ENABLE``.
+
+The crossing's BCID is decided by vote among the passing layers. Each passing layer scores the number of passing layers, itself included, that carry the same BCID. The BCID of the layer with the highest score is taken, and a tie goes to the lowest-numbered layer. A passing layer whose BCID differs from the crossing's is masked too. A layer that is masked contributes no pad hits. When no layer passes, the crossing has no BCID. It then takes no further part: it has no fetch slot, does not clear a buffer slot, and sends no candidate.
+
+``CNT_MASKED`` counts crossings in which at least one enabled layer was masked, crossings without a BCID included.
+
+Towers and majority
+===================
+
+Layers 0 to 3 form the pivot quadruplet and layers 4 to 7 the confirm quadruplet. Within a quadruplet, position j = l mod 4. Each layer's 96 pads are 16 eta rows by 6 phi columns, pad index 6 x row + column. Positions 1 and 3 are staggered by half a pad in eta, so a quadruplet has 32 eta half-rows h (0 to 31) by 6 columns c (0 to 5), which gives 192 towers. The tower ID is {h[4:0], c[2:0]}, so IDs with c of 6 or 7 never occur.
+
+A tower takes one pad from each layer of its quadruplet:
+
+- positions 0 and 2: row h >> 1,
+- positions 1 and 3: row (h - 1) >> 1 for h from 1 to 31. At h = 0, the staggered edge, these layers have no pad and contribute zero.
+
+A tower fires when at least three of its four pads are hit. Note that tower h = 0 can see only two layers and never fires.
+
+Match and selection
+===================
+
+A pivot tower (h, c) is matched when it fires and at least one confirm tower (h', c') with |h' - h| <= 1 and |c' - c| <= 1 fires. Of the matched pivot towers, the one with the lowest tower ID wins. A crossing with no matched tower reads no band map word and sends no candidate, but it still has its fetch slot and clears its buffer slot.
+
+Band map
+========
+
+The band map is a single-port 256 x 64 SRAM addressed by the tower ID. It is loaded over APB and read once for each crossing that has a tower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - even parity over bits 61..31
+   * - 62
+     - even parity over bits 30..0
+   * - 61..54
+     - band
+   * - 53..48
+     - phi
+   * - 6l+5..6l
+     - first strip group of layer l, f (0 to 63)
+
+The parity bits are computed by the APB path when a word is written, so that bit 63 is the XOR of bits 61..31 and bit 62 the XOR of bits 30..0. ``CONTROL`` can invert either of them, to let you test the check. At E10, a word whose parity fails drops the crossing's candidate, increments ``CNT_PARITY`` and stores the tower ID in ``PARITY_ADDR``. The crossing still has its fetch slot.
+
+Charge buffers
+==============
+
+Each layer has a two-port 512 x 32 SRAM. Port A writes strips and port B reads fetches. A word holds one four-strip group: charge of strip 4g+i in bits 6i+5..6i (i from 0 to 3), and the tag, BCID[9:2], in bits 31..24. The address is {BCID[1:0], g[6:0]}, so each buffer holds four crossings, one in each slot BCID[1:0].
+
+Each buffer also keeps a written bit for every one of its 512 words in flip-flops. All written bits are cleared by the core reset.
+
+Strip writes
+------------
+
+In each cycle, each layer l may present one group: ``strip_valid[l]``, the group number ``strip_group[7l+6:7l]``, four charges ``strip_charge[24l+23:24l]`` (strip 4g+i in bits 24l+6i+5..24l+6i) and the crossing's BCID ``strip_bcid[12l+11:12l]``. A strip sampled at the port at edge W is written into the SRAM at edge T = W + 2, and its written bit is set at the same edge.
+
+A strip is accepted only inside its crossing's arrival window. For a write edge T, let S be the most recent crossing whose read edge R0 lies before T, and C the most recent crossing whose clear edge lies at or before T. A strip with BCID b is accepted when b < 3564 and both (b - S) mod 3564 and (b - C) mod 3564 lie between 1 and 4. Until the first crossing after a core reset has passed its clear edge, no strip is accepted. A strip that is not accepted is dropped and counted in ``CNT_STRIP_DROP``, one count for each layer's group.
+
+When crossings follow each other every three cycles, this window means that the strips of crossing X must reach the port between edges E0 and E9 of crossing X.
+
+Fetch
+-----
+
+Every crossing with a BCID has a fetch slot. Its three read edges are R0 = E11, R1 = E12 and R2 = E13, and its clear edge is E14. A crossing follows when its BCID is one more (mod 3564) than that of the previous crossing that had a fetch slot. The first crossing after a core reset does not follow.
+
+For a crossing X with a tower and good parity, read k of layer l (k = 0, 1, 2) takes group g = 2f + k at address {X[1:0], g[6:0]}. A group above 127 is not read and gives four zero charges. For a crossing without a tower or with a parity error, no read is made.
+
+A word read at edge R is used only when its written bit is set and its tag equals X[9:2]. Otherwise its four charges read as zero. The written bit is taken as it stands after edge R, that is cleared by a clear at R and set by a write at R. A strip write and a read of the same address at the same edge R return the written data, through a bypass after the capture register, because the SRAM does not define that case. A crossing that does not follow reads zero from every word.
+
+At the clear edge of crossing X, the written bits of slot X[1:0] are cleared in every buffer, whether or not a read took place. When X does not follow, the written bits of all four slots are cleared instead. A write at the clear edge sets its bit, so the write wins.
+
+The twelve strips of layer l, strip s = 4k + i from word k, are numbered 0 to 11 and are complete at E15.
+
+Centroids
+=========
+
+A centroid is computed for each layer from its twelve strips q[0..11].
+
+1. The peak p is the strip with the largest charge, and a tie goes to the lowest index.
+2. The layer is valid when q[p] >= max(``MIN_CHARGE``, 1) and the layer is enabled in ``STRIP_ENABLE``.
+3. The neighbours are qm = q[p-1] and qp = q[p+1], where a strip outside 0 to 11 counts as zero. The sum is qm + q[p] + qp and the difference d = qp - qm.
+4. The offset is δ = sign(d) x floor(8 |d| / sum), which lies between -4 and 4.
+5. The centroid, in eighths of a strip, is c = 64 f + 8 p + δ, which lies between 0 and 4088.
+
+``CENTROID_UNITS`` units compute the centroids, 8 planned and 4 to 8 allowed. Unit u takes layer u at E15 and, when u + ``CENTROID_UNITS`` is below 8, layer u + ``CENTROID_UNITS`` one cycle later. Every centroid is complete at E20, whatever the number of units.
+
+Track fit
+=========
+
+The used layers are the valid ones. Let n be their number. When n < max(2, ``MIN_LAYERS``), the candidate is dropped and ``CNT_FEW_LAYERS`` is incremented.
+
+Layer l sits at z_l = -15, -13, -11, -9, 9, 11, 13, 15 for l = 0 to 7, in units of half the layer pitch measured from the middle of the chamber pair. Over the used layers:
+
+- Sz = Σ z, Szz = Σ z², Sc = Σ c, Szc = Σ z c,
+- D = n Szz - Sz², which is positive for two or more layers,
+- Na = Szz Sc - Sz Szc,
+- Nb = n Szc - Sz Sc.
+
+With trunc() as division that rounds toward zero:
+
+- position = trunc(Na / D), clamped to 0 to 4095, in eighths of a strip at z = 0,
+- slope = trunc(16 Nb / D), clamped to -2047 to 2047, in sixteenths of an eighth-strip per z unit.
+
+IP-pointing window
+==================
+
+A track from the interaction point has a slope proportional to its position. The expected slope is ip = (position x ``IP_SCALE``) >> 12, and the deviation is Δ = slope - ip. The candidate passes when |Δ| <= ``WINDOW``. Otherwise it is dropped and ``CNT_WINDOW`` is incremented. The angle field carries Δ as an 8-bit two's complement number.
+
+Fit quality
+===========
+
+In ``final`` the fit-quality word is computed over the used layers:
+
+- r_l = 16 c_l - 16 position - slope x z_l,
+- quality = min(255, (Σ |r_l|) >> 4).
+
+A candidate whose quality is above ``QUALITY_MAX`` is dropped and ``CNT_QUALITY`` is incremented. In ``base`` the field is zero, no candidate is dropped for quality and ``CNT_QUALITY`` stays zero.
+
+Candidate
+=========
+
+A crossing with a tower gives exactly one of these outcomes, checked in this order: a parity drop, a drop for too few layers, a window drop, a quality drop (``final``), or a candidate. ``CNT_CAND`` counts candidates.
+
+A candidate is sent by loading the output register at E32: ``cand_valid`` is high for that one cycle and ``cand_data`` holds the fields below. In every other cycle ``cand_valid`` is low and ``cand_data`` is zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 53..42
+     - BCID
+   * - 41..34
+     - band
+   * - 33..28
+     - phi
+   * - 27..16
+     - position
+   * - 15..8
+     - angle
+   * - 7..0
+     - fit quality (zero in ``base``)
+
+The block sends at most one candidate for each crossing, so at most one every three cycles.
+
+Configuration and control
+=========================
+
+The configuration registers that steer the trigger are triplicated. Each copy takes the core reset through its own synchronizer, and a voter gives the majority of the three copies to the logic. In every cycle each copy is loaded with the voted value, or with the written value on an APB write, so a copy that an upset has changed is restored at the next edge. ``CNT_TMR`` counts the cycles in which the copies of any register disagree. Writing ``TMR_INJECT`` loads the chosen copies with their reset values for one cycle, which is how the voting can be tested from outside.
+
+APB transfers reach the core domain through a request and acknowledge handshake. An access to a core-domain register or to the band map waits, with ``apb_pready`` low, until the core domain has performed it. Band map accesses by APB are made in cycles in which the pipeline does not read the band map, and the pipeline read always has priority.
+
+Resets
+======
+
+A core reset alone clears the pipeline, the counters, the written bits and the configuration (to reset values), and holds ``cand_valid`` low. Pad words and strips sampled during the reset are ignored. The SRAM contents are kept, but every charge buffer word reads as zero until it is written again, because its written bit is cleared. The APB domain keeps running. It sets ``STATUS.CORE_RESET_SEEN`` and holds every transfer to the core domain or the band map, with ``apb_pready`` low, until the core reset has ended. A transfer that was in progress when the core reset was asserted is made again after it ends.
+
+An APB reset alone returns the APB slave to idle and clears ``STATUS``. While it is asserted, no transfer is accepted. The core keeps running with its configuration. A transfer that was in progress when the APB reset was asserted is abandoned, and a write of that transfer may or may not have taken effect.
+
+Floorplan
+=========
+
+The floorplan follows the data flow from the west edge, where the link receivers are, to the east edge, where the serializers are. Its derivation is given in the plan section of this document once the first placement has fixed the cell area. Until then, the figures below are those of the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core
+     - about 2,620 x 1,640 um, 50% utilization in ``base``, 54% at most in ``final``
+   * - Charge buffers
+     - two by four array against the north edge, x 560 to 1,951 um, y 560 to 1,640 um
+   * - Band map
+     - x 461 to 1,245 um, y 430 to 549 um, pins facing south
+   * - Pad receivers, majority and selection
+     - west region, x 0 to 560 um
+   * - Fetch sequencer, APB and configuration
+     - south band, y 0 to 430 um
+   * - Centroids, fit, window and output
+     - east region, x 1,951 to 2,620 um
