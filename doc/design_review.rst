@@ -1,0 +1,55 @@
+==========================
+Ananas-TRG design review
+==========================
+
+The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. Each finding below is a case that failed, with the fix that was made to the plan and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Layer 2 writes group 40 once at BCID 100 (slot 0, tag 25). A fetch at BCID 1124 has slot 0 and tag 25 again, so charges 1,024 crossings old enter the centroid. Across the orbit wrap the gap is only 492 crossings. After a reset, an unwritten word matches its tag with a chance of 1 in 256.
+     - high
+     - A written bit for every buffer word, in flip-flops. A slot's bits are cleared at its crossing's clear edge, all bits at core reset, and a write wins over a clear at the same edge. A word is used only when its bit is set and its tag matches.
+     - ``+test=stale``
+   * - DR-2
+     - Layer 0 slips one crossing with good CRC and header. Taking the BCID from the lowest-numbered good layer masks layers 1 to 7, and no candidate leaves while the slip lasts.
+     - high
+     - The crossing's BCID is the one carried by most passing layers, a tie going to the lowest-numbered layer, and only layers that differ are masked. One stage was added to the latency table.
+     - ``+test=bcid_vote``
+   * - DR-3
+     - An upset in the core reset synchronizer pulses the synchronized reset for one cycle. All three copies of every configuration register return to their reset values together, the voters agree, and nothing tells the host.
+     - medium
+     - Each copy takes the core reset through its own synchronizer, so an upset clears one copy, which is outvoted and restored by the write-back. A sticky status bit records every core reset.
+     - ``+test=tmr`` (``TMR_INJECT`` clears one copy for one cycle, as such an upset does, because the bench cannot reach a synchronizer inside the design), ``+test=resets``
+   * - DR-4
+     - One upset changes entry 0x63's first group for layer 5 from 20 to 21, and every candidate from that tower misses its hits until the map is reloaded. A core reset during an APB band map write clears the SRAM's pin registers asynchronously inside the macro's setup window.
+     - medium
+     - Two parity bits in every band map word, written by the APB path and checked at the fetch. An error drops the candidate, is counted, and keeps the tower for the host. The pin registers have no asynchronous clear, and ``MEN`` drops at a clock edge in reset.
+     - ``+test=parity``, ``+test=resets``
+   * - DR-5
+     - The cell table summed to 31,300 before scan, but tie cells for 2,254 SRAM tie-off pins, clock leaf buffers, scan-enable buffers and about 470 SRAM hold delays add at least 1,590 cells.
+     - medium
+     - The cell table counts ties, hold delays, buffers and the written bits. ``CENTROID_UNITS`` is set from the first synthesis to come nearest 31,500 placed cells.
+     - first synthesis run record in ``runs/``
+   * - DR-6
+     - The dual-port macro's slow-corner hold on ``A_DIN`` is about 1.02 ns. With the SRAM clock 0.3 ns early and a scan flop's clock-to-output of about 0.35 ns, hold misses by about 0.42 ns on every SRAM data input. The plan had checked hold at the fast corner only.
+     - medium
+     - A delay cell on every SRAM data and address input, counted in the cell table. Hold is met at both corners.
+     - placed timing in ``runs/``, sign-off hold at slow and fast
+   * - DR-7
+     - The band map is 99 um wider than a buffer column. Aligned with the column's west edge, it covered the gap between the columns and the clock entry at the middle of the south edge.
+     - low
+     - The band map sits at x 461 to 1,245 um, flush with the west column's east side.
+     - floorplan script and the floorplan check in CI
+   * - DR-8
+     - Pad frames stop for a while and resume at a BCID 1,025 crossings later. Its slot still holds words written for the crossing before the gap, whose tags match, so stale charges are used. A skipped crossing also leaves its slot uncleared.
+     - medium
+     - A crossing whose BCID does not follow the previous fetched crossing reads zero from every word and clears all four slots at its clear edge.
+     - ``+test=stale``
