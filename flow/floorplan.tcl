@@ -1,0 +1,139 @@
+# Ananas-TRG floorplan
+
+source [file join [file dirname [info script]] lib flow.tcl]
+source $flow_dir/lib/scan.tcl
+
+# Read the technology, cells, macros, libraries and netlist
+source $flow_dir/settings.tcl
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro [list $sram_2p $sram_1p] {
+    read_lef $pdk/sg13g2_sram/lef/$macro.lef
+}
+source $flow_dir/setup.tcl
+read_verilog $::env(NETLIST)
+link_design ananas_trg
+read_sdc $::env(LAYOUT_SDC)
+
+# Size the core in whole sites and rows
+set block [ord::get_db_block]
+set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
+set dbu [$block getDbUnitsPerMicron]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_x $core_margin_x
+set core_y $core_margin_y
+set die_width [expr {$core_width + 2 * $core_x}]
+set die_height [expr {$core_height + 2 * $core_y}]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+puts [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+
+# Lay tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+set_routing_rules
+
+# Find the macros by their place in the hierarchy
+set charge_buffers {}
+set band_map ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {u_charge\W*(\d+)\W*\.u_buffer\.u_sram\.u_macro$} $name -> layer]} {
+        dict set charge_buffers $layer $inst
+    } elseif {[regexp {u_band_map\.u_sram\.u_macro$} $name]} {
+        set band_map $inst
+    } else {
+        error "macro $name has no place in the floorplan"
+    }
+}
+if {[dict size $charge_buffers] != 8 || $band_map eq ""} {
+    error "expected eight charge buffers and one band map, found [dict size $charge_buffers] and [llength $band_map]"
+}
+
+# Stack the charge buffers against the north edge, pins facing their channels
+set buffer_master [[dict get $charge_buffers 0] getMaster]
+set buffer_width [expr {double([$buffer_master getWidth]) / $dbu}]
+set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
+set west_x [expr {$core_x + round($array_west / $site_width) * $site_width}]
+set east_x [expr {$west_x + $buffer_width + $column_gap}]
+set row_top [expr {$core_y + $core_height}]
+set row_gaps [list $channel_width $back_gap $channel_width 0]
+set row_orients {R0 MX R0 MX}
+for {set row 0} {$row < 4} {incr row} {
+    set y [expr {$row_top - $buffer_height}]
+    foreach layer [list [expr {2 * $row}] [expr {2 * $row + 1}]] x [list $west_x $east_x] {
+        place_macro -macro_name [[dict get $charge_buffers $layer] getName] -exact \
+            -location [list $x $y] -orientation [lindex $row_orients $row]
+    }
+    set row_top [expr {$y - [lindex $row_gaps $row]}]
+}
+
+# Put the band map flush with the west column's east side
+set map_width [expr {double([[$band_map getMaster] getWidth]) / $dbu}]
+set map_x [expr {round(($west_x + $buffer_width - $map_width) * $dbu) / double($dbu)}]
+place_macro -macro_name [$band_map getName] -exact -location [list $map_x [expr {$core_y + $band_map_south}]] \
+    -orientation R0
+foreach inst [concat [dict values $charge_buffers] [list $band_map]] {
+    $inst setPlacementStatus FIRM
+}
+
+# Keep rows clear of the macros' edges
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Thin out the back gap and the column gap, which carry the clock and fetch addresses
+set array_south $row_top
+set back_south [expr {$core_y + $core_height - 2 * $buffer_height - $channel_width - $back_gap}]
+create_blockage -region [list $west_x $back_south [expr {$east_x + $buffer_width}] [expr {$back_south + $back_gap}]] \
+    -max_density $gap_blockage_density
+create_blockage -region [list [expr {$west_x + $buffer_width}] $array_south $east_x [expr {$core_y + $core_height}]] \
+    -max_density $gap_blockage_density
+
+# Keep the channels for the buffers' own registers and delay cells
+set channel_north [expr {$core_y + $core_height - $buffer_height}]
+foreach channel {0 1} {
+    set top [expr {$channel_north - $channel * (2 * $buffer_height + $channel_width + $back_gap)}]
+    create_blockage -region [list $west_x [expr {$top - $channel_width}] [expr {$east_x + $buffer_width}] $top] \
+        -max_density $channel_blockage_density
+}
+
+# Put the core clock in the middle of the south edge
+place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+
+# Keep each interface on its own edge
+proc pin_region {key} {
+    lassign $::pin_region($key) edge low high
+    set offset [expr {$edge in {left right} ? $::core_margin_y : $::core_margin_x}]
+    return "$edge:[expr {$low + $offset}]-[expr {$high + $offset}]"
+}
+proc strip_ports {layers} {
+    set names {}
+    foreach layer $layers {
+        lappend names "strip_valid\[$layer\]"
+        foreach {bus width} {strip_group 7 strip_charge 24 strip_bcid 12} {
+            for {set bit [expr {$width * $layer}]} {$bit < $width * ($layer + 1)} {incr bit} {
+                lappend names "$bus\[$bit\]"
+            }
+        }
+    }
+    return $names
+}
+set_io_pin_constraint -pin_names [get_ports {pad_data[*] pad_valid[*] pad_sof}] -region [pin_region pad]
+set_io_pin_constraint -pin_names [get_ports [strip_ports {0 1 2 3}]] -region [pin_region strip_north]
+set_io_pin_constraint -pin_names [get_ports [strip_ports {4 5 6 7}]] -region [pin_region strip_south]
+set_io_pin_constraint -pin_names [get_ports {cand_*}] -region [pin_region cand]
+set_io_pin_constraint -pin_names [get_ports {apb_*}] -region [pin_region apb]
+set_io_pin_constraint -pin_names [get_ports {rst_n test_mode scan_*}] -region [pin_region test]
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+# Swap in scan flops before the grid is built
+replace_scan_flops
+
+save_stage floorplan

@@ -1,0 +1,65 @@
+# Ananas-TRG flow settings
+
+# Libraries
+set sram_2p RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_1p RM_IHPSG13_1P_256x64_c2_bm_bist
+set corners {slow fast}
+set corner_suffix(slow) slow_1p08V_125C
+set corner_suffix(fast) fast_1p32V_m40C
+set sram_corner_suffix(slow) slow_1p08V_125C
+set sram_corner_suffix(fast) fast_1p32V_m55C
+
+# Routing
+set signal_layers {Metal2 Metal5}
+set allowed_signal_layers {Metal1 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+array set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Floorplan outline, in sites and rows of the core
+set core_sites 5458
+set core_rows 434
+set core_margin_x 10.08
+set core_margin_y 11.34
+set utilization_target(base) 50.0
+set utilization_tolerance(base) 2.0
+set utilization_max(final) 54.0
+
+# Charge buffer array, from the core's south-west corner
+set array_west 560.0
+set channel_width 90.0
+set back_gap 20.0
+set column_gap 20.0
+
+# Band map, flush with the east side of the array's west column
+set band_map_south 430.0
+
+# Keep-outs
+set macro_halo 5.0
+set gap_blockage_density 30
+set channel_blockage_density 70
+
+# Pins, from the core's south-west corner
+set pin_region(pad) {left 40 480}
+set pin_region(strip_north) {left 1300 1520}
+set pin_region(strip_south) {left 720 940}
+set pin_region(cand) {right 900 1040}
+set pin_region(apb) {bottom 1480 2120}
+set pin_region(test) {bottom 1000 1260}
+set pin_layers_horizontal {Metal3}
+set pin_layers_vertical {Metal2 Metal4}
+set clock_pin_layer Metal4
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 3.2
+set top_strap_pitch 75.6
+set top_strap_offset 18.9
+set macro_strap_width 3.0
+set macro_strap(2p) {60.0 50.0 22.0}
+set macro_strap(1p) {50.0 40.0 17.0}
+
+# Placement
+set place_density 0.60
+set scan_chains_core 7
+set scan_chains_apb 1

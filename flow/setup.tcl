@@ -1,0 +1,20 @@
+# Ananas-TRG session setup
+
+source [file join [file dirname [info script]] settings.tcl]
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set_thread_count $::env(THREADS)
+
+# Read both corners, standard cells before macros
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib
+    foreach macro [list $sram_2p $sram_1p] {
+        read_liberty -corner $corner $pdk/sg13g2_sram/lib/${macro}_$sram_corner_suffix($corner).lib
+    }
+}
+
+# Keep latches, spare clock gates and tri-state drivers out of repair
+set_dont_use {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn*}
+
+# Wire estimates from the kit's fitted values
+source $::env(PLATFORM_DIR)/setRC.tcl

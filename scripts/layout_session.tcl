@@ -1,0 +1,40 @@
+# Layout session for checks
+
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source flow/settings.tcl
+
+# Read the views and the layout
+read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro [list $sram_2p $sram_1p] {
+    read_lef $pdk/sg13g2_sram/lef/$macro.lef
+}
+read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro [list $sram_2p $sram_1p] {
+    read_liberty $pdk/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Tally the results as they come
+set failures {}
+proc result {item ok text} {
+    if {$ok} {
+        puts "PASS $item: $text"
+    } else {
+        puts "FAIL $item: $text"
+        lappend ::failures $item
+    }
+}
+proc finish {name} {
+    if {[llength $::failures]} {
+        puts "$name: [llength $::failures] failed: [lsort -unique $::failures]"
+        exit 1
+    }
+    puts "$name: all passed"
+    exit 0
+}
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
