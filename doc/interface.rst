@@ -186,12 +186,12 @@ APB transfers
 
 The slave follows the APB protocol (AMBA APB, version 2.0 with ``PREADY`` and ``PSLVERR``, without ``PPROT`` and ``PSTRB``). Every transfer has at least one wait state, and their number is not fixed: a transfer to a core-domain register or to the band map takes a handshake through both clock domains, about six APB cycles. ``ID`` and ``STATUS`` are answered in the APB domain and are available while the core is in reset.
 
-An access to an address that is not in the map completes with ``apb_pslverr`` high, and a read of it returns zero. A write to a read-only register is ignored without an error, and a read of ``TMR_INJECT`` returns zero.
+An access to an address that is not in the map completes with ``apb_pslverr`` high, and a read of it returns zero. Addresses are decoded in the core domain, so such an access waits during a core reset like any access other than ``ID`` and ``STATUS``. Outside a read's completion ``apb_prdata`` keeps the last data read, and ``apb_pslverr`` is low. A write to a read-only register is ignored without an error, and a read of ``TMR_INJECT`` returns zero.
 
 Registers
 =========
 
-Counters are 16 bits wide, saturate at 65,535, and are cleared by writing any value. Triplicated registers are marked TMR.
+Counters are 16 bits wide, saturate at 65,535, and are cleared by writing any value. Triplicated registers are marked TMR. Bits outside a register's field read as zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +312,7 @@ Counters are 16 bits wide, saturate at 65,535, and are cleared by writing any va
      - not reset
      - write: bits 29..0 give entry bits 61..32; read: entry bits 63..32
 
-A band map entry is written in two transfers. A write of ``LOW`` is held in a staging register, and a write of ``HIGH`` writes the whole entry, with the staged low half and the parity bits, into the SRAM. A read of either half reads the entry from the SRAM. The band map is not cleared by any reset, so you must load it after power-up.
+A band map entry is written in two transfers. A write of ``LOW`` is held in a staging register, which the core reset clears, and a write of ``HIGH`` writes the whole entry, with the staged low half and the parity bits, into the SRAM. A read of either half reads the entry from the SRAM. The band map is not cleared by any reset, so you must load it after power-up.
 
 Where requests meet
 ===================
@@ -332,6 +332,10 @@ Where requests meet
      - a write that has completed (``apb_pready`` high) before E0 of the crossing is seen by it, one that starts after E0 is not, and in between the order is free
    * - An APB configuration write and the pipeline using that register
      - the new value takes effect at one core edge, and each stage reads the register when it acts, so a crossing in flight during the write may see the old value in one stage and the new value in a later one
+   * - A counter event and an APB write that clears the counter, at the same core edge
+     - the clear wins and the event is lost, and because of the clock crossing the order is free as seen from APB
+   * - ``TMR_INJECT`` and any other write
+     - the injected copies hold their reset values for exactly one core cycle, so ``CNT_TMR`` counts 1 for each injection that changes a register's value
    * - A core reset during traffic
      - see the specification's section on resets; no candidate is sent for a crossing whose E0 lies before the core leaves reset
    * - An APB reset during traffic

@@ -68,10 +68,10 @@ The pipeline is a fixed sequence of stages. A crossing enters it when its third 
      - ``pad_frame``
    * - E1
      - CRC, header, valid and BCID range checks, pad hits assembled, pairwise BCID compares
-     - ``pad_frame``
+     - ``pad_frame``, ``bcid_vote``
    * - E2
      - BCID vote and layer mask
-     - ``pad_frame``
+     - ``bcid_vote``
    * - E3
      - 3-of-4 majority in both quadruplets
      - ``quad_majority``
