@@ -29,7 +29,7 @@ SRAM_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 FUNC_SDC := constraints/ananas_trg.func.sdc
 SHIFT_SDC := constraints/ananas_trg.shift.sdc
 LAYOUT_SDC := constraints/ananas_trg.layout.sdc
-FLOW_FILES := flow/setup.tcl flow/settings.tcl $(wildcard flow/lib/*.tcl) $(FUNC_SDC) $(LAYOUT_SDC) \
+FLOW_FILES := flow/setup.tcl flow/settings.tcl flow/lib/flow.tcl $(FUNC_SDC) $(LAYOUT_SDC) \
 	$(PLATFORM_DIR)/setRC.tcl tools/tools.mk
 stage_key = scripts/stage_key.py $(1) $(2) -- threads=$(THREADS)
 
@@ -58,7 +58,7 @@ $(BUILD)/synth/ananas_trg.v: $(BUILD)/synth/key
 
 # Floorplan, macros, pins and scan flops
 $(BUILD)/floorplan/key: $(BUILD)/synth/ananas_trg.v FORCE
-	@$(call stage_key,$@,$< flow/floorplan.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
+	@$(call stage_key,$@,$< flow/floorplan.tcl flow/lib/scan.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
 
 $(BUILD)/floorplan/ananas_trg.odb: $(BUILD)/floorplan/key
 	$(call pnr_run,flow/floorplan.tcl) 2>&1 | tee $(BUILD)/floorplan/floorplan.log
@@ -72,14 +72,14 @@ $(BUILD)/pdn/ananas_trg.odb: $(BUILD)/pdn/key
 
 # Global placement and scan stitching
 $(BUILD)/gplace/key: $(BUILD)/pdn/ananas_trg.odb FORCE
-	@$(call stage_key,$@,$< flow/place_global.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
+	@$(call stage_key,$@,$< flow/place_global.tcl flow/lib/scan.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
 
 $(BUILD)/gplace/ananas_trg.odb: $(BUILD)/gplace/key
 	$(call pnr_run,flow/place_global.tcl) 2>&1 | tee $(BUILD)/gplace/gplace.log
 
 # Repair, detailed placement and timing repair
 $(BUILD)/place/key: $(BUILD)/gplace/ananas_trg.odb FORCE
-	@$(call stage_key,$@,$< flow/place_detail.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
+	@$(call stage_key,$@,$< flow/place_detail.tcl flow/lib/ties.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
 
 $(BUILD)/place/ananas_trg.odb: $(BUILD)/place/key
 	$(call pnr_run,flow/place_detail.tcl) 2>&1 | tee $(BUILD)/place/place.log
@@ -92,8 +92,11 @@ CHECK_STAGE ?= gplace
 CHECK_DEF ?= $(BUILD)/$(CHECK_STAGE)/ananas_trg.def
 
 check-flow: $(CHECK_DEF)
-	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-		$(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_flow.tcl 2>&1 | tee $(BUILD)/check_flow.log
+	for mode in func shift; do \
+		CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=$$mode CHECK_SDC=constraints/ananas_trg.$$mode.sdc \
+			$(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_flow.tcl 2>&1 \
+			| tee $(BUILD)/check_flow_$$mode.log || exit 1; \
+	done
 
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) VARIANT=$(VARIANT) \

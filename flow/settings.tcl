@@ -61,5 +61,7 @@ set macro_strap(1p) {50.0 40.0 17.0}
 
 # Placement
 set place_density 0.60
+set tie_fanout 8
+set tie_span 40.0
 set scan_chains_core 7
 set scan_chains_apb 1

@@ -2,32 +2,23 @@
 
 source [file join [file dirname [info script]] layout_session.tcl]
 
-# Read each mode's constraints, and fail on any that matches nothing
-foreach {mode file} [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] {
-    utl::redirectStringBegin
-    set failed [catch {read_sdc -mode $mode $file} message]
-    set text [utl::redirectStringEnd]
-    set complaints [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-.*$} $text]
-    if {$failed} { lappend complaints $message }
-    result "sdc $mode" [expr {[llength $complaints] == 0}] \
-        "[llength $complaints] warnings or errors from $file [join $complaints {; }]"
-}
+# Read the mode's constraints, and fail on any that matches nothing
+set mode $::env(CHECK_MODE)
+utl::redirectStringBegin
+set failed [catch {read_sdc $::env(CHECK_SDC)} message]
+set text [utl::redirectStringEnd]
+set complaints [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-.*$} $text]
+if {$failed} { lappend complaints $message }
+result "sdc $mode" [expr {[llength $complaints] == 0}] \
+    "[llength $complaints] warnings or errors from $::env(CHECK_SDC)[expr {[llength $complaints] ? ": [join $complaints {; }]" : ""}]"
 
-# Every endpoint must be timed in each mode
-set libraries {}
-foreach library [get_libs *] { lappend libraries [get_name $library] }
-foreach mode {func shift} {
-    define_scene $mode -mode $mode -liberty $libraries
-}
-foreach mode {func shift} {
-    set_mode $mode
-    utl::redirectStringBegin
-    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
-    set text [utl::redirectStringEnd]
-    set lines [regexp -all -inline -line {^.*\S.*$} $text]
-    result "timed $mode" [expr {[llength $lines] == 0}] \
-        "[llength $lines] lines from check_setup[expr {[llength $lines] ? ": [join [lrange $lines 0 9] {; }]" : ""}]"
-}
+# Every endpoint must be timed
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+set text [utl::redirectStringEnd]
+set lines [regexp -all -inline -line {^.*\S.*$} $text]
+result "timed $mode" [expr {[llength $lines] == 0}] \
+    "[llength $lines] lines from check_setup[expr {[llength $lines] ? ": [join [lrange $lines 0 9] {; }]" : ""}]"
 
 # Macros lie inside the core, on the manufacturing grid, upright and apart
 set grid [expr {round(0.005 * $dbu)}]
