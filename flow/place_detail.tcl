@@ -19,3 +19,24 @@ check_placement
 report_stage_timing place
 report_design_area > $report_dir/place.area.rpt
 save_stage place
+
+# Estimate congestion by a global route that the saved database leaves out
+set congestion $report_dir/place.congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -allow_congestion
+set edges 0
+set tracks 0
+if {[file exists $congestion]} {
+    set channel [open $congestion]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {congestion:(\d+)} $line -> over]} {
+            incr edges
+            incr tracks $over
+        }
+    }
+    close $channel
+}
+set channel [open $report_dir/place.figures a]
+puts $channel "overflow_edges $edges\noverflow_tracks $tracks"
+close $channel
+puts "place congestion: $edges gcell edges over their derated capacity by $tracks tracks"
