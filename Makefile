@@ -10,6 +10,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 OPENROAD ?= openroad
 
 include tools/tools.mk
+-include tools/sim.mk
+.DEFAULT_GOAL := place
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
