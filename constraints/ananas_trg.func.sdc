@@ -17,8 +17,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Scan and reset bypass are off in functional mode.
+# Scan shift is off in functional mode.
 set_case_analysis 0 [get_ports scan_en]
+# The reset synchronizers are in use in functional mode, not bypassed for the tester.
 set_case_analysis 0 [get_ports test_mode]
 
 # Board drivers and loads

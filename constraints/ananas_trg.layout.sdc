@@ -2,9 +2,10 @@
 
 source [file join [file dirname [info script]] ananas_trg.func.sdc]
 
-# Layout leaves scan_en and test_mode free, unlike either mode on its own. The shift paths and the reset
-# bypass then get buffer trees and hold repair, and sign-off still times each mode with its own values.
+# Layout leaves scan_en free, unlike either mode on its own, so that the shift paths get a buffer tree and
+# hold repair. Sign-off still times each mode with its own value.
 unset_case_analysis [get_ports scan_en]
+# The reset bypass is left free too, so that the resets' paths through it get a buffer tree.
 unset_case_analysis [get_ports test_mode]
 
 # With scan_en free, its paths would be timed at the functional periods, and those into the core domain

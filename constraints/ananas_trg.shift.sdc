@@ -16,8 +16,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Scan shift holds the scan enable and hands the resets to the tester.
+# Scan shift holds the scan enable high throughout.
 set_case_analysis 1 [get_ports scan_en]
+# The tester drives the resets directly while it shifts, past the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
 # Board drivers and loads
