@@ -1,0 +1,194 @@
+// APB slave
+
+module apb_slave #(
+  parameter bit FIT_QUALITY = 1'b0
+) (
+  input  logic        apb_clk,
+  input  logic        apb_rst_n,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+
+  // APB
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  // Handshake with the core domain
+  output logic        req_toggle,
+  output logic        req_write,
+  output logic [11:0] req_addr,
+  output logic [31:0] req_wdata,
+  input  logic        ack_toggle,
+  input  logic [31:0] ack_rdata,
+  input  logic        ack_error
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4154_5200 | 32'(FIT_QUALITY);
+
+  logic        bus_rst_n;
+  logic        core_rst_n;
+  logic        handshake_rst_n;
+  logic        ack_sync;
+  logic        access;
+  logic        local_access;
+  logic        core_start;
+  logic        core_busy;
+  logic        issued;
+  logic        issue;
+  logic        core_done;
+  logic        core_in_reset;
+  logic        reset_seen;
+  logic        status_clear;
+  logic [31:0] local_rdata;
+  logic        load_rdata;
+  logic        request_clk;
+  logic        rdata_clk;
+  logic [9:0]  req_word;
+
+  // Synchronize both resets into the APB domain
+  reset_sync u_bus_reset (
+    .clk       (apb_clk),
+    .rst_in_n  (apb_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (bus_rst_n)
+  );
+
+  reset_sync u_core_reset (
+    .clk       (apb_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_n)
+  );
+
+  // Clear the handshake when either domain is reset, so that no stale toggle survives on one side
+  reset_sync u_handshake_reset (
+    .clk       (apb_clk),
+    .rst_in_n  (apb_rst_n & rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (handshake_rst_n)
+  );
+
+  sync_2ff u_ack_sync (
+    .clk   (apb_clk),
+    .rst_n (handshake_rst_n),
+    .d     (ack_toggle),
+    .q     (ack_sync)
+  );
+
+  // Resample the synchronized core reset as a level, because it falls without a clock. Its synchronizer
+  // stretches a short reset pulse to at least one APB cycle, so that every core reset is seen.
+  sync_2ff u_core_status (
+    .clk   (apb_clk),
+    .rst_n (bus_rst_n),
+    .d     (~core_rst_n),
+    .q     (core_in_reset)
+  );
+
+  // Decode the first access cycle
+  assign access = apb_psel & apb_penable & ~apb_pready & ~core_busy;
+  assign local_access = (apb_paddr[11:3] == 9'd0);
+  assign core_start = access & ~local_access;
+  assign status_clear = access & local_access & apb_pwrite & apb_paddr[2] & apb_pwdata[0];
+
+  // Status bits
+  always_ff @(posedge apb_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      reset_seen <= 1'b0;
+    end else begin
+      reset_seen <= core_in_reset | (reset_seen & ~status_clear);
+    end
+  end
+
+  // Transfer to the core domain
+  always_ff @(posedge apb_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      core_busy <= 1'b0;
+    end else if (core_start) begin
+      core_busy <= 1'b1;
+    end else if (core_done) begin
+      core_busy <= 1'b0;
+    end
+  end
+
+  // Send the request, and send it again once a core reset has cleared the handshake. Waiting for the
+  // status bit to fall keeps the request until both the handshake and the request word are out of reset.
+  assign issue = (core_start | core_busy) & ~issued & ~core_in_reset;
+  assign core_done = core_busy & issued & (req_toggle == ack_sync);
+
+  always_ff @(posedge apb_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      issued     <= 1'b0;
+      req_toggle <= 1'b0;
+    end else begin
+      if (issue) begin
+        issued <= 1'b1;
+      end else if (core_done) begin
+        issued <= 1'b0;
+      end
+      req_toggle <= req_toggle ^ issue;
+    end
+  end
+
+  // Gate the request word
+  clock_gate u_request_gate (
+    .clk         (apb_clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  // Clear the request word with the core reset only, so that an APB reset never changes it while
+  // the core side may still be taking it
+  always_ff @(posedge request_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      req_write <= 1'b0;
+      req_word  <= '0;
+      req_wdata <= '0;
+    end else begin
+      req_write <= apb_pwrite;
+      req_word  <= apb_paddr[11:2];
+      req_wdata <= apb_pwdata;
+    end
+  end
+
+  assign req_addr = {req_word, 2'b00};
+
+  // Answer ID and STATUS here
+  assign local_rdata = apb_paddr[2] ? {30'd0, core_in_reset, reset_seen} : ID_VALUE;
+
+  // Complete the transfer
+  always_ff @(posedge apb_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+    end else begin
+      apb_pready  <= (access & local_access) | core_done;
+      apb_pslverr <= core_done & ack_error;
+    end
+  end
+
+  // Gate the read data
+  assign load_rdata = ~apb_pwrite & ((access & local_access) | core_done);
+
+  clock_gate u_rdata_gate (
+    .clk         (apb_clk),
+    .enable      (load_rdata),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      apb_prdata <= '0;
+    end else begin
+      apb_prdata <= core_busy ? ack_rdata : local_rdata;
+    end
+  end
+
+endmodule
