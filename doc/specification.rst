@@ -254,7 +254,7 @@ A centroid is computed for each layer from its twelve strips q[0..11].
 4. The offset is δ = sign(d) x floor(8 |d| / sum), which lies between -4 and 4.
 5. The centroid, in eighths of a strip, is c = 64 f + 8 p + δ, which lies between 0 and 4088.
 
-``CENTROID_UNITS`` units compute the centroids, 8 planned and 4 to 8 allowed. Unit u takes layer u at E15 and, when u + ``CENTROID_UNITS`` is below 8, layer u + ``CENTROID_UNITS`` one cycle later. Every centroid is complete at E20, whatever the number of units.
+``CENTROID_UNITS`` units compute the centroids, and 4 to 8 are allowed. Unit u takes layer u at E15 and, when u + ``CENTROID_UNITS`` is below 8, layer u + ``CENTROID_UNITS`` one cycle later. Every centroid is complete at E20, whatever the number of units. Both revisions use four units, each serving two layers, because that comes nearest the planned size (see Size).
 
 Track fit
 =========
@@ -328,6 +328,11 @@ Resets
 A core reset alone clears the pipeline, the counters, the written bits and the configuration (to reset values), and holds ``cand_valid`` low. Pad words and strips sampled during the reset are ignored. The SRAM contents are kept, but every charge buffer word reads as zero until it is written again, because its written bit is cleared. The APB domain keeps running. It sets ``STATUS.CORE_RESET_SEEN`` and holds every transfer to the core domain or the band map, with ``apb_pready`` low, until the core reset has ended. A transfer that was in progress when the core reset was asserted is made again after it ends.
 
 An APB reset alone returns the APB slave to idle and clears ``STATUS``. While it is asserted, no transfer is accepted. The core keeps running with its configuration. A transfer that was in progress when the APB reset was asserted is abandoned, and a write of that transfer may or may not have taken effect.
+
+Size
+====
+
+The plan allowed about 31,500 cells as placed. The first synthesis gave 48,061 cells with four centroid units and 49,940 with eight (run record r01). The written bits of the charge buffers take about 2,400 cells a layer, three times the plan's allowance, and fewer units cannot make up for them. The planned size of ``base`` is therefore the measured one, about 48,000 cells before scan and implementation cells, within the specification's ceiling of 63,000. The standard-cell area, about 0.89 mm2 before scan, is close to the plan's 0.85 mm2, because most of the added cells are small.
 
 Floorplan
 =========

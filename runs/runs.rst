@@ -1,0 +1,27 @@
+========
+Run table
+========
+
+Each row is a run that decided something. Its record is the file named in the first column. Timing is at the slow corner with OCV and uncertainty unless the record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01_first_synthesis
+     - fbb7626
+     - synthesis
+     - -0.44 (estimate)
+     - -143.1 (wire load)
+     - not timed
+     - not routed
+     - not run
+     - 2,190,685
