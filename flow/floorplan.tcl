@@ -88,21 +88,21 @@ foreach inst [concat [dict values $charge_buffers] [list $band_map]] {
 # Keep rows clear of the macros' edges
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Thin out the back gap and the column gap, which carry the clock and fetch addresses
+# Leave the gap between the columns to the clock and the fetch addresses, without rows
 set array_south $row_top
+set gap_west [expr {round(($west_x + $buffer_width) * $dbu)}]
+set gap_east [expr {round($east_x * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $gap_west && [$box xMax] <= $gap_east} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# Thin out the gap between the backs of the middle rows
 set back_south [expr {$core_y + $core_height - 2 * $buffer_height - $channel_width - $back_gap}]
 create_blockage -region [list $west_x $back_south [expr {$east_x + $buffer_width}] [expr {$back_south + $back_gap}]] \
     -max_density $gap_blockage_density
-create_blockage -region [list [expr {$west_x + $buffer_width}] $array_south $east_x [expr {$core_y + $core_height}]] \
-    -max_density $gap_blockage_density
-
-# Keep the channels for the buffers' own registers and delay cells
-set channel_north [expr {$core_y + $core_height - $buffer_height}]
-foreach channel {0 1} {
-    set top [expr {$channel_north - $channel * (2 * $buffer_height + $channel_width + $back_gap)}]
-    create_blockage -region [list $west_x [expr {$top - $channel_width}] [expr {$east_x + $buffer_width}] $top] \
-        -max_density $channel_blockage_density
-}
 
 # Put the core clock in the middle of the south edge
 place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
@@ -135,5 +135,57 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 # Swap in scan flops before the grid is built
 replace_scan_flops
+
+# Fix each SRAM's read capture registers in the rows beside its data pins, since the read leaves under a
+# nanosecond of the period for the wire to them
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_step [expr {round($row_height * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [concat [dict values $charge_buffers] [list $band_map]] {
+    set box [$inst getBBox]
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} { lappend registers [list $pin_x [$load getInst]] }
+        }
+    }
+
+    # Fill the nearest row first, spilling into the next one where two registers would overlap
+    set row_ys {}
+    foreach y [lsort -integer [dict keys $rows]] {
+        if {[$inst getOrient] eq "R0" && $y + $row_step <= [$box yMin] - $halo} { set row_ys [linsert $row_ys 0 $y] }
+        if {[$inst getOrient] eq "MX" && $y >= [$box yMax] + $halo} { lappend row_ys $y }
+    }
+    set ends {}
+    set core_left [[$block getCoreArea] xMin]
+    set site [expr {round($site_width * $dbu)}]
+    foreach item [lsort -integer -index 0 $registers] {
+        lassign $item pin_x register
+        set width [[$register getMaster] getWidth]
+        set x [expr {$core_left + (($pin_x - $width / 2 - $core_left) / $site) * $site}]
+        foreach y [lrange $row_ys 0 3] {
+            if {[dict exists $ends $y] && $x < [dict get $ends $y]} continue
+            set orient ""
+            foreach piece [dict get $rows $y] {
+                lassign $piece low high row_orient
+                if {$x >= $low && $x + $width <= $high} { set orient $row_orient }
+            }
+            if {$orient eq ""} continue
+            $register setOrient $orient
+            $register setLocation $x $y
+            $register setPlacementStatus FIRM
+            dict set ends $y [expr {$x + $width}]
+            break
+        }
+        if {[$register getPlacementStatus] ne "FIRM"} { error "no room for [$register getName] beside [$inst getName]" }
+    }
+    puts "capture: [llength $registers] registers fixed beside [$inst getName]"
+}
 
 save_stage floorplan

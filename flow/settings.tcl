@@ -36,8 +36,8 @@ set band_map_south 430.0
 
 # Keep-outs
 set macro_halo 5.0
+set capture_reach 30.0
 set gap_blockage_density 30
-set channel_blockage_density 70
 
 # Pins, from the core's south-west corner
 set pin_region(pad) {left 40 480}

@@ -84,6 +84,26 @@ foreach inst $macros {
 result "macro places" [expr {[llength $misplaced] == 0}] \
     [expr {[llength $misplaced] ? [join $misplaced {; }] : "charge buffers, band map and orientations as planned"}]
 
+# Read capture registers within reach of their SRAM data pins
+set far {}
+set captured 0
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D"} continue
+            incr captured
+            set box [[$load getInst] getBBox]
+            set dx [expr {max(0, max([$box xMin] - $pin_x, $pin_x - [$box xMax]))}]
+            set dy [expr {max(0, max([$box yMin] - $pin_y, $pin_y - [$box yMax]))}]
+            if {[microns [expr {$dx + $dy}]] > $capture_reach} { lappend far [[$load getInst] getName] }
+        }
+    }
+}
+result "capture registers" [expr {$captured > 0 && [llength $far] == 0}] \
+    "$captured registers on SRAM outputs, [llength $far] beyond $capture_reach um of their pin[expr {[llength $far] ? ": [join [lrange $far 0 4] {, }]" : ""}]"
+
 # No row, and once legalized no cell, inside a macro's keep-out
 proc keep_out_hits {box macros halo} {
     foreach macro $macros {
@@ -109,12 +129,24 @@ if {$legalized} {
 result "keep-outs" [expr {[llength $intruders] == 0}] \
     "[llength $intruders] rows[expr {$legalized ? " and cells" : ""}] within $macro_halo um of a macro[expr {[llength $intruders] ? ": [join [lrange $intruders 0 4] {, }]" : ""}]"
 
-# Partial blockages over the gaps and the channels
+# A partial blockage between the middle rows' backs, and no rows in the gap between the columns
 set partial 0
 foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} { incr partial }
 }
-result blockages [expr {$partial == 4}] "$partial partial blockages, planned 4 (back gap, column gap, two channels)"
+set gap_rows 0
+if {[dict size $charge_buffers] == 8} {
+    set gap_west [[[dict get $charge_buffers 0] getBBox] xMax]
+    set gap_east [[[dict get $charge_buffers 1] getBBox] xMin]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $gap_west && [$box xMax] <= $gap_east} {
+            incr gap_rows
+        }
+    }
+}
+result blockages [expr {$partial == 1 && $gap_rows == 0}] \
+    "$partial partial blockage, planned 1 between the middle rows' backs; $gap_rows rows in the gap between the columns"
 
 # Each interface on its own edge, nothing on the north edge
 proc pin_edge {box} {
