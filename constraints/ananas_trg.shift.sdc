@@ -76,6 +76,12 @@ set_max_delay 8.316 -ignore_clock_latency -from [get_clocks core_clk] -to [get_c
 # Hold has no meaning between unrelated clocks, and the bound above stays in force.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
+# Resets are driven by the tester like the other inputs, and their logic paths need a clock to be timed.
+set_input_delay {*}$core -max $budget [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$apb -max $budget [get_ports apb_rst_n]
+set_input_delay {*}$apb -min 0.0 [get_ports apb_rst_n]
+
 # With test_mode high the tester drives every register's clear straight from the reset ports. The tester
 # holds them steady for a whole shift period around each change, so they are bounded to half of it.
 set_max_delay [expr {0.5 * $shift_period}] -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
