@@ -25,23 +25,21 @@ module centroid #(
   logic go_e18;
   logic go_e19;
 
-  logic [71:0] peak_strips;
-  logic [5:0]  round1_charge [6];
-  logic [3:0]  round1_index [6];
-  logic [5:0]  round2_charge [3];
-  logic [3:0]  round2_index [3];
-  logic [5:0]  round3_charge;
-  logic [3:0]  round3_index;
+  logic [11:0] select_b;
+  logic [5:0]  charge [12];
+  logic [11:0] ahead [12];
+  logic [11:0] winner;
   logic [5:0]  peak_charge;
   logic [3:0]  peak_index;
+  logic [5:0]  minus_charge;
+  logic [5:0]  plus_charge;
   logic [5:0]  peak_charge_q;
   logic [3:0]  peak_index_q;
+  logic [5:0]  minus_charge_q;
+  logic [5:0]  plus_charge_q;
 
-  logic [71:0] sum_strips;
   logic [5:0]  sum_group;
   logic        sum_enable;
-  logic [5:0]  charge_minus;
-  logic [5:0]  charge_plus;
   logic [7:0]  charge_sum;
   logic [5:0]  difference;
   logic        negative;
@@ -82,45 +80,67 @@ module centroid #(
 
   // Peak
 
-  // Run every stage on every edge, taking layer b one cycle after layer a
-  assign peak_strips = (SHARED && go_e16) ? strips_b : strips_a;
+  // Keep one copy of the layer select for each strip, so that its fan-out adds no buffer tree
+  // to the peak path. The copies equal go_e16, and synthesis must keep them apart.
+  if (SHARED) begin : g_select
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select_b <= '0;
+      end else begin
+        select_b <= {12{go}};
+      end
+    end
+  end else begin : g_no_select
+    assign select_b = '0;
+  end
 
-  // Find the largest charge, keeping the lower index on a tie
+  // Take layer a, then layer b one cycle later
   always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      if (peak_strips[12*i+6 +: 6] > peak_strips[12*i +: 6]) begin
-        round1_charge[i] = peak_strips[12*i+6 +: 6];
-        round1_index[i] = 4'(2*i+1);
-      end else begin
-        round1_charge[i] = peak_strips[12*i +: 6];
-        round1_index[i] = 4'(2*i);
+    for (int s = 0; s < 12; s++) begin
+      charge[s] = select_b[s] ? strips_b[6*s +: 6] : strips_a[6*s +: 6];
+    end
+  end
+
+  // Compare every pair at once, the lower index winning a tie
+  always_comb begin
+    for (int i = 0; i < 12; i++) begin
+      ahead[i] = '0;
+      for (int j = i + 1; j < 12; j++) begin
+        ahead[i][j] = charge[i] >= charge[j];
       end
     end
+  end
 
-    for (int i = 0; i < 3; i++) begin
-      if (round1_charge[2*i+1] > round1_charge[2*i]) begin
-        round2_charge[i] = round1_charge[2*i+1];
-        round2_index[i] = round1_index[2*i+1];
-      end else begin
-        round2_charge[i] = round1_charge[2*i];
-        round2_index[i] = round1_index[2*i];
+  // Mark the one strip that beats all others
+  always_comb begin
+    for (int i = 0; i < 12; i++) begin
+      winner[i] = 1'b1;
+      for (int j = 0; j < 12; j++) begin
+        if (j > i) begin
+          winner[i] &= ahead[i][j];
+        end
+        if (j < i) begin
+          winner[i] &= !ahead[j][i];
+        end
       end
     end
+  end
 
-    if (round2_charge[1] > round2_charge[0]) begin
-      round3_charge = round2_charge[1];
-      round3_index = round2_index[1];
-    end else begin
-      round3_charge = round2_charge[0];
-      round3_index = round2_index[0];
-    end
-
-    if (round2_charge[2] > round3_charge) begin
-      peak_charge = round2_charge[2];
-      peak_index = round2_index[2];
-    end else begin
-      peak_charge = round3_charge;
-      peak_index = round3_index;
+  // Select the peak and its neighbours, with zero beyond either end
+  always_comb begin
+    peak_charge = '0;
+    peak_index = '0;
+    minus_charge = '0;
+    plus_charge = '0;
+    for (int s = 0; s < 12; s++) begin
+      peak_charge |= {6{winner[s]}} & charge[s];
+      peak_index |= {4{winner[s]}} & 4'(s);
+      if (s > 0) begin
+        minus_charge |= {6{winner[s]}} & charge[s-1];
+      end
+      if (s < 11) begin
+        plus_charge |= {6{winner[s]}} & charge[s+1];
+      end
     end
   end
 
@@ -128,38 +148,24 @@ module centroid #(
     if (!rst_n) begin
       peak_charge_q <= '0;
       peak_index_q <= '0;
+      minus_charge_q <= '0;
+      plus_charge_q <= '0;
     end else begin
       peak_charge_q <= peak_charge;
       peak_index_q <= peak_index;
+      minus_charge_q <= minus_charge;
+      plus_charge_q <= plus_charge;
     end
   end
 
-  // Neighbours and sums
+  // Sums
 
-  // Read the held strips again, which no crossing reloads before E18
-  assign sum_strips = (SHARED && go_e17) ? strips_b : strips_a;
   assign sum_group = (SHARED && go_e17) ? first_group_b : first_group_a;
   assign sum_enable = (SHARED && go_e17) ? enable_b : enable_a;
 
-  // Select the neighbours, with zero beyond either end
-  always_comb begin
-    charge_minus = '0;
-    charge_plus = '0;
-    for (int s = 0; s < 12; s++) begin
-      if (peak_index_q == 4'(s)) begin
-        if (s > 0) begin
-          charge_minus = sum_strips[6*s-6 +: 6];
-        end
-        if (s < 11) begin
-          charge_plus = sum_strips[6*s+6 +: 6];
-        end
-      end
-    end
-  end
-
-  assign charge_sum = 8'(charge_minus) + 8'(peak_charge_q) + 8'(charge_plus);
-  assign negative = charge_minus > charge_plus;
-  assign difference = negative ? charge_minus - charge_plus : charge_plus - charge_minus;
+  assign charge_sum = 8'(minus_charge_q) + 8'(peak_charge_q) + 8'(plus_charge_q);
+  assign negative = minus_charge_q > plus_charge_q;
+  assign difference = negative ? minus_charge_q - plus_charge_q : plus_charge_q - minus_charge_q;
 
   // Require a peak of at least MIN_CHARGE and never zero
   assign layer_valid = sum_enable && (peak_charge_q >= min_charge) && (peak_charge_q != '0);
