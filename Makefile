@@ -32,7 +32,7 @@ FUNC_SDC := constraints/ananas_trg.func.sdc
 SHIFT_SDC := constraints/ananas_trg.shift.sdc
 LAYOUT_SDC := constraints/ananas_trg.layout.sdc
 FLOW_FILES := flow/setup.tcl flow/settings.tcl flow/lib/flow.tcl $(FUNC_SDC) $(LAYOUT_SDC) \
-	$(PLATFORM_DIR)/setRC.tcl tools/tools.mk
+	$(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef tools/tools.mk
 stage_key = scripts/stage_key.py $(1) $(2) -- threads=$(THREADS)
 
 export PDK_ROOT THREADS PLATFORM_DIR
@@ -60,7 +60,7 @@ $(BUILD)/synth/ananas_trg.v: $(BUILD)/synth/key
 
 # Floorplan, macros, pins and scan flops
 $(BUILD)/floorplan/key: $(BUILD)/synth/ananas_trg.v FORCE
-	@$(call stage_key,$@,$< flow/floorplan.tcl flow/lib/scan.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
+	@$(call stage_key,$@,$< flow/floorplan.tcl flow/lib/scan.tcl flow/lib/views.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
 
 $(BUILD)/floorplan/ananas_trg.odb: $(BUILD)/floorplan/key
 	$(call pnr_run,flow/floorplan.tcl) 2>&1 | tee $(BUILD)/floorplan/floorplan.log

@@ -5,11 +5,9 @@ source $flow_dir/lib/scan.tcl
 
 # Read the technology, cells, macros, libraries and netlist
 source $flow_dir/settings.tcl
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro [list $sram_2p $sram_1p] {
-    read_lef $pdk/sg13g2_sram/lef/$macro.lef
+source $flow_dir/lib/views.tcl
+foreach file [layout_lefs [list $sram_2p $sram_1p]] {
+    read_lef $file
 }
 source $flow_dir/setup.tcl
 read_verilog $::env(NETLIST)

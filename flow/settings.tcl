@@ -17,8 +17,8 @@ set track_pitch_y 0.42
 array set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Floorplan outline, in sites and rows of the core
-set core_sites 5458
-set core_rows 434
+set core_sites 5786
+set core_rows 459
 set core_margin_x 10.08
 set core_margin_y 11.34
 set utilization_target(base) 50.0
@@ -26,13 +26,13 @@ set utilization_tolerance(base) 2.0
 set utilization_max(final) 54.0
 
 # Charge buffer array, from the core's south-west corner
-set array_west 560.0
+set array_west 717.0
 set channel_width 90.0
 set back_gap 20.0
 set column_gap 20.0
 
 # Band map, flush with the east side of the array's west column
-set band_map_south 430.0
+set band_map_south 525.0
 
 # Keep-outs
 set macro_halo 5.0
@@ -41,8 +41,8 @@ set gap_blockage_density 30
 
 # Pins, from the core's south-west corner
 set pin_region(pad) {left 40 480}
-set pin_region(strip_north) {left 1300 1520}
-set pin_region(strip_south) {left 720 940}
+set pin_region(strip_north) {left 1394 1614}
+set pin_region(strip_south) {left 814 1034}
 set pin_region(cand) {right 900 1040}
 set pin_region(apb) {bottom 1480 2120}
 set pin_region(test) {bottom 1000 1260}

@@ -309,8 +309,9 @@ for {set chain 0} {$chain < [llength $expected]} {incr chain} {
         foreach load [net_through_buffers [[$last findITerm Q] getNet]] {
             if {![string match *dbBTerm* $load] && [[$load getMTerm] getName] ne "SCD"} { lappend functional $load }
         }
-        if {[llength $functional] == 1 && [[[lindex $functional 0] getMTerm] getName] eq "D"} {
-            lappend chain_faults "chain $chain ends on [$last getName], which only feeds the next stage"
+        if {[llength $functional] == 1 && [[[lindex $functional 0] getMTerm] getName] eq "D" &&
+            [clock_source [[[lindex $functional 0] getInst] findITerm CLK]] eq [clock_source [$last findITerm CLK]]} {
+            lappend chain_faults "chain $chain ends on [$last getName], which only feeds the next stage in its domain"
         }
     }
     puts "chain $chain: $length flops on {$domain}"

@@ -1,10 +1,9 @@
 # Layout picture from a DEF
 
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach lef [glob $pdk/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $pdk/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef] {
-    read_lef $lef
+source flow/settings.tcl
+source flow/lib/views.tcl
+foreach file [layout_lefs [list $sram_2p $sram_1p]] {
+    read_lef $file
 }
 read_def $::env(PICTURE_DEF)
 

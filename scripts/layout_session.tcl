@@ -4,10 +4,9 @@ set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source flow/settings.tcl
 
 # Read the views and the layout
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro [list $sram_2p $sram_1p] {
-    read_lef $pdk/sg13g2_sram/lef/$macro.lef
+source flow/lib/views.tcl
+foreach file [layout_lefs [list $sram_2p $sram_1p]] {
+    read_lef $file
 }
 read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro [list $sram_2p $sram_1p] {
