@@ -56,6 +56,7 @@ $(BUILD)/synth/ananas_trg.v: $(BUILD)/synth/key
 	SYNTH_DIR=$(BUILD)/synth SRAM_MACROS="$(SRAM_MACROS)" RTL_LIST=$(RTL_LIST) RTL_ROOT=$(RTL_ROOT) \
 		TOP=ananas_trg FIT_QUALITY=$(FIT_QUALITY) CENTROID_UNITS=$(CENTROID_UNITS) SDC_FILE=$(FUNC_SDC) \
 		$(synth_run) 2>&1 | tee $(BUILD)/synth/synth.log
+	$(call synth_check,$(BUILD)/synth/synth.log)
 	scripts/cell_count.py $(BUILD)/synth/ananas_trg.hier.v ananas_trg | tee $(BUILD)/synth/cells_by_unit.txt
 
 # Floorplan, macros, pins and scan flops
