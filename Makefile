@@ -11,6 +11,7 @@ OPENROAD ?= openroad
 
 include tools/tools.mk
 -include tools/sim.mk
+-include tools/equiv.mk
 .DEFAULT_GOAL := place
 
 SHELL := /bin/bash

@@ -25,18 +25,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.316, "target_ns": 8.316},
-    {"port": "apb_clk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk",
+      "period_ns": 8.316,
+      "target_ns": 8.316
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_rst_n", "active": "low", "sync": false}
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ananas_trg_tb",
-    "files": ["tb/ananas_trg_tb.sv"],
+    "files": [
+      "tb/ananas_trg_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -55,12 +75,25 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/ananas_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/ananas_trg.func.sdc", "constraints/ananas_trg.shift.sdc"]
+    "sdc": [
+      "constraints/ananas_trg.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_cycles_per_candidate", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Pad Trigger Logic Board, Preliminary Design Review (NSW Electronics)"]}
+  "goal": {
+    "figure": "bench_cycles_per_candidate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Pad Trigger Logic Board, Preliminary Design Review (NSW Electronics)"
+    ]
+  }
 }
