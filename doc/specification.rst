@@ -337,22 +337,80 @@ The plan allowed about 31,500 cells as placed. The first synthesis gave 48,061 c
 Floorplan
 =========
 
-The floorplan follows the data flow from the west edge, where the link receivers are, to the east edge, where the serializers are. Its derivation is given in the plan section of this document once the first placement has fixed the cell area. Until then, the figures below are those of the plan.
+The floorplan follows the data flow from the west edge, where the link receivers are, to the east edge, where the serializers are. Coordinates are given from the core's south-west corner.
+
+Outline
+-------
+
+The outline is derived from the first placement of the full RTL (``base``), where standard cells took 1.11 mm2 after scan flops, tie cells, the scan-enable tree and placement repair, and the nine macros take 1.30 mm2. At the specification's 50% utilization the core must hold 2 x 2.41 = 4.82 mm2. With the ratio of about 1.6 to 1, long side east to west, the core is 5,786 sites by 459 rows:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
+     - Size (um)
    * - Core
-     - about 2,620 x 1,640 um, 50% utilization in ``base``, 54% at most in ``final``
-   * - Charge buffers
-     - two by four array against the north edge, x 560 to 1,951 um, y 560 to 1,640 um
-   * - Band map
-     - x 461 to 1,245 um, y 430 to 549 um, pins facing south
-   * - Pad receivers, majority and selection
-     - west region, x 0 to 560 um
-   * - Fetch sequencer, APB and configuration
-     - south band, y 0 to 430 um
-   * - Centroids, fit, window and output
-     - east region, x 1,951 to 2,620 um
+     - 2,777.28 x 1,735.02
+   * - Die
+     - 2,797.44 x 1,757.70
+   * - Core margin
+     - 10.08 east and west, 11.34 north and south
+
+The ``final`` revision adds about 2,700 cells in the same outline, about 51% at placement against its limit of 54%.
+
+Macros
+------
+
+Each macro keeps its Metal4 supply pins upright, so only R0 (pins south) and MX (pins north) are used. The eight charge buffers form a two-by-four array against the north edge, even layers in the west column and odd layers in the east column, with a 20 um gap between the columns for the clock and the fetch addresses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, north to south
+     - Layers
+     - Orientation
+     - Below it
+   * - 1
+     - 0, 1
+     - R0
+     - 90 um channel
+   * - 2
+     - 2, 3
+     - MX
+     - 20 um between the backs
+   * - 3
+     - 4, 5
+     - R0
+     - 90 um channel
+   * - 4
+     - 6, 7
+     - MX
+     - logic
+
+The array spans x 717 to 2,108 um and y 656 to 1,735 um. Each channel serves four buffers and holds their write, address and capture registers and the delay cells on the SRAM inputs. The capture registers are fixed in the rows beside each SRAM's data pins, within 30 um, because a read leaves under a nanosecond of the period. The band map lies at y 525 to 644 um, flush with the east side of the west column, so that the column gap and the clock entry stay open.
+
+Regions and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Pins
+   * - West, x 0 to 717 um
+     - pad receivers, majority, match and selection, strip input registers and the written bits
+     - pad frames at y 40 to 480 um, strips of layers 0 to 3 at y 1,394 to 1,614 um and of layers 4 to 7 at y 814 to 1,034 um, beside the channel mouths
+   * - South band, below the array
+     - fetch sequencer, APB slave and configuration
+     - APB at x 1,480 to 2,120 um, resets, test and scan at x 1,000 to 1,260 um, ``clk`` at the middle of the south edge
+   * - East, x 2,108 to 2,777 um
+     - centroid units at the channels' east mouths, the fit, window and output
+     - candidate at y 900 to 1,040 um
+
+The north edge has no pins, because the next copy of the block abuts it. Signals are routed on Metal1 to Metal5.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 straps running east and west, and TopMetal1 straps running north and south, which are the block's supply pins (3.2 um wide at a 75.6 um pitch). Every SRAM's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` reach the grid through Metal5 straps across them, spaced to leave Metal5 tracks over the macros. TopMetal2 belongs to the chip.
