@@ -23,9 +23,9 @@ SIM_MODELS = $(SIM_PDK_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.
 	$(SIM_PDK_LIB)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # A run passes when its last line before the simulator's own report is BENCH PASS
-sim_verdict = awk '/BENCH FAIL|%Error|%Fatal|[Aa]ssertion failed/ {bad = 1} /^- .*Verilog \$$finish/ {stop = 1} \
+sim_verdict = awk -v run=$(2) '/BENCH FAIL|%Error|%Fatal|[Aa]ssertion failed/ {bad = 1} /^- .*Verilog \$$finish/ {stop = 1} \
 	!stop && NF && !/^FIGURE / && !/^- / && !/^SIGNOFF / {last = $$0} \
-	END {if (bad || last != "BENCH PASS") {print "FAIL $(2): " last; exit 1} print "PASS $(2)"}' $(1)
+	END {if (bad || last != "BENCH PASS") {print "FAIL " run ": " last; exit 1} print "PASS " run}' $(1)
 
 SIM_VERILATOR_DIR := $(SIM_DIR)/verilator
 SIM_VERILATOR_BENCH := $(SIM_VERILATOR_DIR)/obj/bench
