@@ -215,7 +215,7 @@ Counters are 16 bits wide, saturate at 65,535, and are cleared by writing any va
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 inverts band map parity bit 62 on writes, bit 1 inverts bit 63
+     - bit 0 inverts band map parity bit 62 on writes, bit 1 inverts bit 63; a core-domain register, cleared by the core reset
    * - 0x00C
      - ``TMR_INJECT``
      - WO

@@ -226,7 +226,7 @@ Strip writes
 
 In each cycle, each layer l may present one group: ``strip_valid[l]``, the group number ``strip_group[7l+6:7l]``, four charges ``strip_charge[24l+23:24l]`` (strip 4g+i in bits 24l+6i+5..24l+6i) and the crossing's BCID ``strip_bcid[12l+11:12l]``. A strip sampled at the port at edge W is written into the SRAM at edge T = W + 2, and its written bit is set at the same edge.
 
-A strip is accepted only inside its crossing's arrival window. For a write edge T, let S be the most recent crossing whose read edge R0 lies before T, and C the most recent crossing whose clear edge lies at or before T. A strip with BCID b is accepted when b < 3564 and both (b - S) mod 3564 and (b - C) mod 3564 lie between 1 and 4. Until the first crossing after a core reset has passed its clear edge, no strip is accepted. A strip that is not accepted is dropped and counted in ``CNT_STRIP_DROP``, one count for each layer's group.
+A strip is accepted only inside its crossing's arrival window. For a write edge T, let S be the most recent crossing whose read edge R0 lies before T, and C the most recent crossing whose clear edge lies at or before T. A strip with BCID b is accepted when b < 3564 and both (b - S) mod 3564 and (b - C) mod 3564 lie between 1 and 4. No strip is written before the clear edge of the first crossing after a core reset, because C is undefined until then. A strip written at that edge is accepted when it lies in the window. A strip that is not accepted is dropped and counted in ``CNT_STRIP_DROP``, one count for each layer's group.
 
 When crossings follow each other every three cycles, this window means that the strips of crossing X must reach the port between edges E0 and E9 of crossing X.
 
@@ -283,7 +283,7 @@ Fit quality
 
 In ``final`` the fit-quality word is computed over the used layers:
 
-- r_l = 16 c_l - 16 position - slope x z_l,
+- r_l = 16 c_l - 16 position - slope x z_l, with the position and slope after their clamps,
 - quality = min(255, (Σ |r_l|) >> 4).
 
 A candidate whose quality is above ``QUALITY_MAX`` is dropped and ``CNT_QUALITY`` is incremented. In ``base`` the field is zero, no candidate is dropped for quality and ``CNT_QUALITY`` stays zero.
@@ -318,7 +318,7 @@ The block sends at most one candidate for each crossing, so at most one every th
 Configuration and control
 =========================
 
-The configuration registers that steer the trigger are triplicated. Each copy takes the core reset through its own synchronizer, and a voter gives the majority of the three copies to the logic. In every cycle each copy is loaded with the voted value, or with the written value on an APB write, so a copy that an upset has changed is restored at the next edge. ``CNT_TMR`` counts the cycles in which the copies of any register disagree. Writing ``TMR_INJECT`` loads the chosen copies with their reset values for one cycle, which is how the voting can be tested from outside.
+The configuration registers that steer the trigger are triplicated. Each copy takes the core reset through its own synchronizer, and a voter gives the majority of the three copies to the logic. In every cycle each copy is loaded with the voted value, or with the written value on an APB write, so a copy that an upset has changed is restored at the next edge. ``CNT_TMR`` counts the cycles in which the copies of any register disagree. Writing ``TMR_INJECT`` loads the chosen copies with their reset values for one cycle, which is how the voting can be tested from outside. With two copies chosen, the voted value itself returns to the reset value, and the write-back then loads it into the third copy.
 
 APB transfers reach the core domain through a request and acknowledge handshake. An access to a core-domain register or to the band map waits, with ``apb_pready`` low, until the core domain has performed it. Band map accesses by APB are made in cycles in which the pipeline does not read the band map, and the pipeline read always has priority.
 
