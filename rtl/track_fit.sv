@@ -42,75 +42,139 @@ module track_fit #(
   logic [14:0]        sum_c_q;
   logic signed [18:0] sum_zc_q;
   logic               enough_q;
+  logic [3:0]         divisor_count_q;
+  logic signed [6:0]  divisor_sum_z_q;
+  logic [10:0]        divisor_sum_zz_q;
 
   logic signed [26:0] numerator_a;
   logic signed [22:0] numerator_b;
   logic signed [13:0] wide_z;
   logic [13:0]        denominator;
+  logic [14:0]        triple;
   logic signed [26:0] numerator_a_q;
   logic signed [22:0] numerator_b_q;
-  logic [13:0]        denominator_q;
+  logic [13:0]        denominator_a_q;
+  logic [13:0]        denominator_b_q;
+  logic [14:0]        triple_q;
+  logic               low_zero_b_q;
   logic               enough_e22;
 
-  logic [21:0] magnitude_b;
-  logic        head_quotient_a;
+  logic [15:0] head_dividend_a;
+  logic [16:0] head_minus_one_a;
+  logic [16:0] head_minus_two_a;
+  logic [16:0] head_minus_three_a;
+  logic        head_clamp_a;
+  logic [1:0]  head_quotient_a;
   logic [13:0] head_remainder_a;
-  logic [14:0] head_step_a;
-  logic [13:0] head_remainder_b;
+  logic        head_negative_b;
+  logic [15:0] head_top_b;
+  logic [16:0] head_dividend_b;
+  logic [16:0] head_minus_one_b;
+  logic        head_clamp_b;
   logic        head_quotient_b;
+  logic [13:0] head_remainder_b;
+  logic [5:0]  head_low_b;
 
   logic        hold_e23_clk;
-  logic [13:0] divisor;
-  logic        negative_a;
-  logic [1:0]  quotient_a_e23;
+  logic [13:0] divisor_a_e23;
+  logic [14:0] triple_a_e23;
+  logic [13:0] divisor_b_e23;
+  logic [14:0] triple_b_e23;
+  logic        negative_a_e23;
+  logic [2:0]  quotient_a_e23;
   logic [13:0] remainder_a_e23;
-  logic [10:0] dividend_a;
-  logic        negative_b;
-  logic        quotient_b_e23;
+  logic [9:0]  dividend_a_e23;
+  logic        negative_b_e23;
+  logic [1:0]  quotient_b_e23;
   logic [13:0] remainder_b_e23;
-  logic [6:0]  dividend_b;
+  logic [5:0]  dividend_b_e23;
   logic        enough_e23;
 
+  logic [15:0] step_a_e24;
+  logic [15:0] step_b_e24;
+  logic [1:0]  quotient_a_e24;
+  logic [13:0] remainder_a_e24;
+  logic [1:0]  quotient_b_e24;
+  logic [13:0] remainder_b_e24;
+
+  logic [15:0] step_a_e25;
+  logic [15:0] step_b_e25;
+  logic [3:0]  quotient_a_e25;
+  logic [13:0] remainder_a_e25;
+  logic [3:0]  quotient_b_e25;
+  logic [13:0] remainder_b_e25;
+
   logic        hold_e26_clk;
-  logic [13:0] divisor_e26;
-  logic [1:0]  dividend_a_e26;
+  logic [15:0] step_a_e26;
+  logic [15:0] step_b_e26;
+  logic [13:0] divisor_a_e26;
+  logic [14:0] triple_a_e26;
+  logic [13:0] divisor_b_e26;
+  logic [14:0] triple_b_e26;
   logic        negative_a_e26;
-  logic        negative_b_e26;
-  logic        enough_e26;
+  logic [8:0]  quotient_a_e26;
   logic [13:0] remainder_a_e26;
-  logic [12:0] quotient_a_e26;
+  logic [3:0]  dividend_a_e26;
+  logic        negative_b_e26;
+  logic [7:0]  quotient_b_e26;
   logic [13:0] remainder_b_e26;
-  logic [11:0] quotient_b_e26;
+  logic        enough_e26;
 
-  logic [2:0]  stage_bits_a [1:3];
-  logic [2:0]  stage_bits_b [1:3];
-  logic [13:0] remainder_a_next [1:3];
-  logic [12:0] quotient_a_next [1:3];
-  logic [13:0] remainder_b_next [1:3];
-  logic [11:0] quotient_b_next [1:3];
-  logic [13:0] remainder_a [1:2];
-  logic [12:0] quotient_a [1:2];
-  logic [13:0] remainder_b [1:2];
-  logic [11:0] quotient_b [1:2];
+  logic [15:0] step_a_e27;
+  logic [15:0] step_b_e27;
+  logic [1:0]  quotient_a_e27;
+  logic [13:0] remainder_a_e27;
+  logic [1:0]  quotient_b_e27;
+  logic [13:0] remainder_b_e27;
 
-  logic [12:0] quotient_a_last;
-  logic [11:0] quotient_b_last;
+  logic [12:0] quotient_a;
+  logic [11:0] quotient_b;
   logic [11:0] position_clamped;
   logic [10:0] slope_magnitude;
   logic [11:0] slope_clamped;
 
-  // One restoring division step on a partial remainder below the divisor
-  function automatic logic [14:0] divide_step(input logic [13:0] remainder,
-                                              input logic dividend_bit,
-                                              input logic [13:0] divisor_value);
-    logic [14:0] shifted;
-    logic [13:0] reduced;
-    shifted = {remainder, dividend_bit};
-    reduced = 14'(shifted - {1'b0, divisor_value});
-    if (shifted >= {1'b0, divisor_value}) begin
-      return {1'b1, reduced};
+  // One radix-4 division step on a partial remainder below the divisor, compared against
+  // D, 2D and 3D at once; returns the quotient digit above the new remainder.
+  // Select on the borrow of each difference, so that synthesis cannot share one subtractor
+  // behind the compares and chain two carries.
+  function automatic logic [15:0] divide_step(input logic [13:0] remainder,
+                                              input logic [1:0] dividend_bits,
+                                              input logic [13:0] divisor_value,
+                                              input logic [14:0] triple_value);
+    logic [16:0] shifted;
+    logic [16:0] minus_one;
+    logic [16:0] minus_two;
+    logic [16:0] minus_three;
+    shifted = {1'b0, remainder, dividend_bits};
+    minus_one = shifted - 17'(divisor_value);
+    minus_two = shifted - {2'b0, divisor_value, 1'b0};
+    minus_three = shifted - 17'(triple_value);
+    if (!minus_three[16]) begin
+      return {2'd3, minus_three[13:0]};
+    end else if (!minus_two[16]) begin
+      return {2'd2, minus_two[13:0]};
+    end else if (!minus_one[16]) begin
+      return {2'd1, minus_one[13:0]};
     end else begin
-      return {1'b0, shifted[13:0]};
+      return {2'd0, shifted[13:0]};
+    end
+  endfunction
+
+  // Give only the digit of a step, for the last one
+  function automatic logic [1:0] divide_digit(input logic [13:0] remainder,
+                                              input logic [1:0] dividend_bits,
+                                              input logic [13:0] divisor_value,
+                                              input logic [14:0] triple_value);
+    logic [15:0] shifted;
+    shifted = {remainder, dividend_bits};
+    if (shifted >= 16'(triple_value)) begin
+      return 2'd3;
+    end else if (shifted >= {1'b0, divisor_value, 1'b0}) begin
+      return 2'd2;
+    end else if (shifted >= 16'(divisor_value)) begin
+      return 2'd1;
+    end else begin
+      return 2'd0;
     end
   endfunction
 
@@ -181,41 +245,91 @@ module track_fit #(
     end
   end
 
+  // Give D and 3D their own copy of the layer sums, away from the products
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divisor_count_q <= '0;
+      divisor_sum_z_q <= '0;
+      divisor_sum_zz_q <= '0;
+    end else begin
+      divisor_count_q <= count;
+      divisor_sum_z_q <= sum_z;
+      divisor_sum_zz_q <= sum_zz;
+    end
+  end
+
   // Numerators and denominator
 
   // Form each numerator as one sum of two products
   assign numerator_a = 27'(sum_zz_q) * $signed({12'b0, sum_c_q}) - 27'(sum_z_q) * 27'(sum_zc_q);
   assign numerator_b = $signed({19'b0, count_q}) * 23'(sum_zc_q) - 23'(sum_z_q) * $signed({8'b0, sum_c_q});
-  assign wide_z = 14'(sum_z_q);
-  assign denominator = 14'(count_q) * 14'(sum_zz_q) - 14'(wide_z * wide_z);
+  assign wide_z = 14'(divisor_sum_z_q);
+  assign denominator = 14'(divisor_count_q) * 14'(divisor_sum_zz_q) - 14'(wide_z * wide_z);
 
+  // Form 3D beside D, so that each division step compares against D, 2D and 3D at once
+  assign triple = 15'(3) * (15'(divisor_count_q) * 15'(divisor_sum_zz_q) - 15'(wide_z * wide_z));
+
+  // Keep a copy of D for each numerator to halve its fan-out, and flag the low bits of Nb,
+  // which decide the carry of its negation
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       numerator_a_q <= '0;
       numerator_b_q <= '0;
-      denominator_q <= '0;
+      denominator_a_q <= '0;
+      denominator_b_q <= '0;
+      triple_q <= '0;
+      low_zero_b_q <= 1'b0;
       enough_e22 <= 1'b0;
     end else begin
       numerator_a_q <= numerator_a;
       numerator_b_q <= numerator_b;
-      denominator_q <= denominator;
+      denominator_a_q <= denominator;
+      denominator_b_q <= denominator;
+      triple_q <= triple;
+      low_zero_b_q <= numerator_b[5:0] == 6'd0;
       enough_e22 <= enough_q;
     end
   end
 
   // Division
 
-  // Take the clamp bits first, position bit 12 and slope bit 11, as wide compares,
-  // and the slope's numerator as a magnitude
-  assign head_quotient_a = numerator_a_q[25:12] >= denominator_q;
-  assign head_remainder_a = head_quotient_a ? numerator_a_q[25:12] - denominator_q : numerator_a_q[25:12];
-  assign head_step_a = divide_step(head_remainder_a, numerator_a_q[11], denominator_q);
+  // Take position bit 12 (the clamp) and bits 11 and 10 from the top of Na in one radix-4 step,
+  // the clamp being a compare against 4D
+  assign head_dividend_a = numerator_a_q[25:10];
+  assign head_clamp_a = head_dividend_a >= {denominator_a_q, 2'b00};
+  assign head_minus_one_a = {1'b0, head_dividend_a} - 17'(denominator_a_q);
+  assign head_minus_two_a = {1'b0, head_dividend_a} - {2'b0, denominator_a_q, 1'b0};
+  assign head_minus_three_a = {1'b0, head_dividend_a} - 17'(triple_q);
 
-  assign magnitude_b = numerator_b_q[22] ? 22'(-numerator_b_q) : numerator_b_q[21:0];
-  assign head_quotient_b = magnitude_b[21:7] >= {1'b0, denominator_q};
-  assign head_remainder_b = head_quotient_b ? 14'(magnitude_b[21:7] - {1'b0, denominator_q}) : magnitude_b[20:7];
+  always_comb begin
+    if (!head_minus_three_a[16]) begin
+      head_quotient_a = 2'd3;
+      head_remainder_a = head_minus_three_a[13:0];
+    end else if (!head_minus_two_a[16]) begin
+      head_quotient_a = 2'd2;
+      head_remainder_a = head_minus_two_a[13:0];
+    end else if (!head_minus_one_a[16]) begin
+      head_quotient_a = 2'd1;
+      head_remainder_a = head_minus_one_a[13:0];
+    end else begin
+      head_quotient_a = 2'd0;
+      head_remainder_a = head_dividend_a[13:0];
+    end
+  end
 
-  // Hold the divisor and the dividend bits, which the next three stages read
+  // Take slope bit 11 (the clamp) and bit 10 from the top of |Nb|. Invert a negative Nb and add
+  // its +1 at bit 6 only when the six bits below are zero, which keeps a 22-bit negation off this path.
+  assign head_negative_b = numerator_b_q[22];
+  assign head_top_b = head_negative_b ? ~numerator_b_q[21:6] : numerator_b_q[21:6];
+  assign head_dividend_b = 17'(head_top_b) + 17'(head_negative_b && low_zero_b_q);
+  assign head_clamp_b = head_dividend_b >= {2'b00, denominator_b_q, 1'b0};
+  assign head_minus_one_b = head_dividend_b - 17'(denominator_b_q);
+  assign head_quotient_b = !head_minus_one_b[16];
+  assign head_remainder_b = head_quotient_b ? head_minus_one_b[13:0] : head_dividend_b[13:0];
+  assign head_low_b = head_negative_b ? 6'(-numerator_b_q[5:0]) : numerator_b_q[5:0];
+
+  // Hold D, 3D and the dividend bits, which the next three stages read.
+  // Each numerator has its own copy of D and 3D to keep their fan-out small.
   clock_gate u_hold_e23_gate (
     .clk         (clk),
     .enable      (go_e22),
@@ -225,31 +339,67 @@ module track_fit #(
 
   always_ff @(posedge hold_e23_clk or negedge rst_n) begin
     if (!rst_n) begin
-      divisor <= '0;
-      negative_a <= 1'b0;
+      divisor_a_e23 <= '0;
+      triple_a_e23 <= '0;
+      divisor_b_e23 <= '0;
+      triple_b_e23 <= '0;
+      negative_a_e23 <= 1'b0;
       quotient_a_e23 <= '0;
       remainder_a_e23 <= '0;
-      dividend_a <= '0;
-      negative_b <= 1'b0;
-      quotient_b_e23 <= 1'b0;
+      dividend_a_e23 <= '0;
+      negative_b_e23 <= 1'b0;
+      quotient_b_e23 <= '0;
       remainder_b_e23 <= '0;
-      dividend_b <= '0;
+      dividend_b_e23 <= '0;
       enough_e23 <= 1'b0;
     end else begin
-      divisor <= denominator_q;
-      negative_a <= numerator_a_q[26];
-      quotient_a_e23 <= {head_quotient_a, head_step_a[14]};
-      remainder_a_e23 <= head_step_a[13:0];
-      dividend_a <= numerator_a_q[10:0];
-      negative_b <= numerator_b_q[22];
-      quotient_b_e23 <= head_quotient_b;
+      divisor_a_e23 <= denominator_a_q;
+      triple_a_e23 <= triple_q;
+      divisor_b_e23 <= denominator_b_q;
+      triple_b_e23 <= triple_q;
+      negative_a_e23 <= numerator_a_q[26];
+      quotient_a_e23 <= {head_clamp_a, head_quotient_a};
+      remainder_a_e23 <= head_remainder_a;
+      dividend_a_e23 <= numerator_a_q[9:0];
+      negative_b_e23 <= head_negative_b;
+      quotient_b_e23 <= {head_clamp_b, head_quotient_b};
       remainder_b_e23 <= head_remainder_b;
-      dividend_b <= magnitude_b[6:0];
+      dividend_b_e23 <= head_low_b;
       enough_e23 <= enough_e22;
     end
   end
 
-  // Hold the third stage's results to E28, with what the last two bits and the clamps need
+  // Continue with two quotient bits a stage, feeding 16 |Nb| as |Nb| and four zeros
+  assign step_a_e24 = divide_step(remainder_a_e23, dividend_a_e23[9:8], divisor_a_e23, triple_a_e23);
+  assign step_b_e24 = divide_step(remainder_b_e23, dividend_b_e23[5:4], divisor_b_e23, triple_b_e23);
+  assign step_a_e25 = divide_step(remainder_a_e24, dividend_a_e23[7:6], divisor_a_e23, triple_a_e23);
+  assign step_b_e25 = divide_step(remainder_b_e24, dividend_b_e23[3:2], divisor_b_e23, triple_b_e23);
+  assign step_a_e26 = divide_step(remainder_a_e25, dividend_a_e23[5:4], divisor_a_e23, triple_a_e23);
+  assign step_b_e26 = divide_step(remainder_b_e25, dividend_b_e23[1:0], divisor_b_e23, triple_b_e23);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quotient_a_e24 <= '0;
+      remainder_a_e24 <= '0;
+      quotient_b_e24 <= '0;
+      remainder_b_e24 <= '0;
+      quotient_a_e25 <= '0;
+      remainder_a_e25 <= '0;
+      quotient_b_e25 <= '0;
+      remainder_b_e25 <= '0;
+    end else begin
+      quotient_a_e24 <= step_a_e24[15:14];
+      remainder_a_e24 <= step_a_e24[13:0];
+      quotient_b_e24 <= step_b_e24[15:14];
+      remainder_b_e24 <= step_b_e24[13:0];
+      quotient_a_e25 <= {quotient_a_e24, step_a_e25[15:14]};
+      remainder_a_e25 <= step_a_e25[13:0];
+      quotient_b_e25 <= {quotient_b_e24, step_b_e25[15:14]};
+      remainder_b_e25 <= step_b_e25[13:0];
+    end
+  end
+
+  // Hold the quotient so far to E28, with what the last two steps and the clamps need
   clock_gate u_hold_e26_gate (
     .clk         (clk),
     .enable      (go_e25),
@@ -259,111 +409,61 @@ module track_fit #(
 
   always_ff @(posedge hold_e26_clk or negedge rst_n) begin
     if (!rst_n) begin
-      divisor_e26 <= '0;
-      dividend_a_e26 <= '0;
+      divisor_a_e26 <= '0;
+      triple_a_e26 <= '0;
+      divisor_b_e26 <= '0;
+      triple_b_e26 <= '0;
       negative_a_e26 <= 1'b0;
-      negative_b_e26 <= 1'b0;
-      enough_e26 <= 1'b0;
-      remainder_a_e26 <= '0;
       quotient_a_e26 <= '0;
-      remainder_b_e26 <= '0;
+      remainder_a_e26 <= '0;
+      dividend_a_e26 <= '0;
+      negative_b_e26 <= 1'b0;
       quotient_b_e26 <= '0;
+      remainder_b_e26 <= '0;
+      enough_e26 <= 1'b0;
     end else begin
-      remainder_a_e26 <= remainder_a_next[3];
-      quotient_a_e26 <= quotient_a_next[3];
-      remainder_b_e26 <= remainder_b_next[3];
-      quotient_b_e26 <= quotient_b_next[3];
-      divisor_e26 <= divisor;
-      dividend_a_e26 <= dividend_a[1:0];
-      negative_a_e26 <= negative_a;
-      negative_b_e26 <= negative_b;
+      divisor_a_e26 <= divisor_a_e23;
+      triple_a_e26 <= triple_a_e23;
+      divisor_b_e26 <= divisor_b_e23;
+      triple_b_e26 <= triple_b_e23;
+      negative_a_e26 <= negative_a_e23;
+      quotient_a_e26 <= {quotient_a_e23, quotient_a_e25, step_a_e26[15:14]};
+      remainder_a_e26 <= step_a_e26[13:0];
+      dividend_a_e26 <= dividend_a_e23[3:0];
+      negative_b_e26 <= negative_b_e23;
+      quotient_b_e26 <= {quotient_b_e23, quotient_b_e25, step_b_e26[15:14]};
+      remainder_b_e26 <= step_b_e26[13:0];
       enough_e26 <= enough_e23;
     end
   end
 
-  // Feed the dividend bits, 16 |Nb| ending in four zeros
-  assign stage_bits_a[1] = dividend_a[10:8];
-  assign stage_bits_a[2] = dividend_a[7:5];
-  assign stage_bits_a[3] = dividend_a[4:2];
-  assign stage_bits_b[1] = dividend_b[6:4];
-  assign stage_bits_b[2] = dividend_b[3:1];
-  assign stage_bits_b[3] = {dividend_b[0], 2'b00};
-
-  // Continue three quotient bits a stage at E24, E25 and E26
-  always_comb begin
-    logic [14:0] step;
-    logic [13:0] partial_a;
-    logic [13:0] partial_b;
-
-    for (int s = 1; s < 4; s++) begin
-      if (s == 1) begin
-        quotient_a_next[s] = {quotient_a_e23, 11'd0};
-        quotient_b_next[s] = {quotient_b_e23, 11'd0};
-        partial_a = remainder_a_e23;
-        partial_b = remainder_b_e23;
-      end else begin
-        quotient_a_next[s] = quotient_a[s-1];
-        quotient_b_next[s] = quotient_b[s-1];
-        partial_a = remainder_a[s-1];
-        partial_b = remainder_b[s-1];
-      end
-      for (int j = 2; j >= 0; j--) begin
-        step = divide_step(partial_a, stage_bits_a[s][j], divisor);
-        quotient_a_next[s][11-3*s+j] = step[14];
-        partial_a = step[13:0];
-
-        step = divide_step(partial_b, stage_bits_b[s][j], divisor);
-        quotient_b_next[s][11-3*s+j] = step[14];
-        partial_b = step[13:0];
-      end
-      remainder_a_next[s] = partial_a;
-      remainder_b_next[s] = partial_b;
-    end
-  end
+  assign step_a_e27 = divide_step(remainder_a_e26, dividend_a_e26[3:2], divisor_a_e26, triple_a_e26);
+  assign step_b_e27 = divide_step(remainder_b_e26, 2'b00, divisor_b_e26, triple_b_e26);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 1; s < 3; s++) begin
-        remainder_a[s] <= '0;
-        remainder_b[s] <= '0;
-        quotient_a[s] <= '0;
-        quotient_b[s] <= '0;
-      end
+      quotient_a_e27 <= '0;
+      remainder_a_e27 <= '0;
+      quotient_b_e27 <= '0;
+      remainder_b_e27 <= '0;
     end else begin
-      for (int s = 1; s < 3; s++) begin
-        remainder_a[s] <= remainder_a_next[s];
-        remainder_b[s] <= remainder_b_next[s];
-        quotient_a[s] <= quotient_a_next[s];
-        quotient_b[s] <= quotient_b_next[s];
-      end
+      quotient_a_e27 <= step_a_e27[15:14];
+      remainder_a_e27 <= step_a_e27[13:0];
+      quotient_b_e27 <= step_b_e27[15:14];
+      remainder_b_e27 <= step_b_e27[13:0];
     end
   end
 
-  // Finish the last two bits beside the clamps, from the copy held since E26
-  always_comb begin
-    logic [14:0] step;
-    logic [13:0] partial_a;
-    logic [13:0] partial_b;
-
-    quotient_a_last = quotient_a_e26;
-    quotient_b_last = quotient_b_e26;
-    partial_a = remainder_a_e26;
-    partial_b = remainder_b_e26;
-    for (int k = 1; k >= 0; k--) begin
-      step = divide_step(partial_a, dividend_a_e26[k], divisor_e26);
-      quotient_a_last[k] = step[14];
-      partial_a = step[13:0];
-
-      step = divide_step(partial_b, 1'b0, divisor_e26);
-      quotient_b_last[k] = step[14];
-      partial_b = step[13:0];
-    end
-  end
+  // Finish the last two bits beside the clamps
+  assign quotient_a = {quotient_a_e26, quotient_a_e27,
+                       divide_digit(remainder_a_e27, dividend_a_e26[1:0], divisor_a_e26, triple_a_e26)};
+  assign quotient_b = {quotient_b_e26, quotient_b_e27,
+                       divide_digit(remainder_b_e27, 2'b00, divisor_b_e26, triple_b_e26)};
 
   // Clamps
   assign position_clamped = negative_a_e26 ? 12'd0 :
-                            quotient_a_last[12] ? 12'd4095 : quotient_a_last[11:0];
-  assign slope_magnitude = quotient_b_last[11] ? 11'd2047 : quotient_b_last[10:0];
+                            quotient_a[12] ? 12'd4095 : quotient_a[11:0];
+  assign slope_magnitude = quotient_b[11] ? 11'd2047 : quotient_b[10:0];
   assign slope_clamped = negative_b_e26 ? -{1'b0, slope_magnitude} : {1'b0, slope_magnitude};
 
   always_ff @(posedge clk or negedge rst_n) begin
