@@ -132,3 +132,8 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Continuous integration
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -25,3 +25,12 @@ Each row is a run that decided something. Its record is the file named in the fi
      - not routed
      - not run
      - 2,190,685
+   * - r02_first_placement
+     - a4fe648
+     - detailed placement
+     - +0.833
+     - 0.0
+     - -0.704
+     - 935 edges over derated capacity
+     - not run
+     - 2,446,000 (cells and macros)
