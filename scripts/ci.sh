@@ -50,9 +50,9 @@ signoff_partial() {
 step model_checks python3 model/test_model.py
 step model_cases python3 model/gen_cases.py --check
 
-# Run the bench, mutants and the lock through sign-off
+# Run the bench, coverage, mutants and the lock through sign-off
 step signoff_function signoff_partial "$out/signoff_function" signoff/ananas_trg.toml \
-    -D variant=$variant --only lock,design,bench,mutants -j "$threads" --out "$out/signoff_function"
+    -D variant=$variant --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff_function"
 
 # Build through global placement, with the flow's own checks
 step flow make ci-flow VARIANT=$variant THREADS=$threads
