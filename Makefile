@@ -17,7 +17,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn gplace place ci-flow check-flow check-floorplan check-floorplan-selftest picture clean FORCE
+.PHONY: synth floorplan pdn gplace place cts route final gds signoff ci-flow check-flow check-floorplan check-floorplan-selftest picture clean FORCE
 
 # Revision
 FIT_QUALITY_base := 0
@@ -46,6 +46,9 @@ floorplan: $(BUILD)/floorplan/ananas_trg.odb
 pdn: $(BUILD)/pdn/ananas_trg.odb
 gplace: $(BUILD)/gplace/ananas_trg.odb
 place: $(BUILD)/place/ananas_trg.odb
+cts: $(BUILD)/cts/ananas_trg.odb
+route: $(BUILD)/route/ananas_trg.odb
+final: $(BUILD)/final/ananas_trg.odb
 
 # Synthesis
 $(BUILD)/synth/key: $(RTL_LIST) FORCE
@@ -88,8 +91,60 @@ $(BUILD)/place/key: $(BUILD)/gplace/ananas_trg.odb FORCE
 $(BUILD)/place/ananas_trg.odb: $(BUILD)/place/key
 	$(call pnr_run,flow/place_detail.tcl) 2>&1 | tee $(BUILD)/place/place.log
 
+# Clock trees and post-tree repair
+$(BUILD)/cts/key: $(BUILD)/place/ananas_trg.odb FORCE
+	@$(call stage_key,$@,$< flow/cts.tcl flow/lib/clock.tcl flow/lib/ties.tcl scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
+
+$(BUILD)/cts/ananas_trg.odb: $(BUILD)/cts/key
+	$(call pnr_run,flow/cts.tcl) 2>&1 | tee $(BUILD)/cts/cts.log
+
+# Antenna repair, fill and detailed routing
+$(BUILD)/route/key: $(BUILD)/cts/ananas_trg.odb FORCE
+	@$(call stage_key,$@,$< flow/route.tcl flow/lib/clock.tcl scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
+
+$(BUILD)/route/ananas_trg.odb: $(BUILD)/route/key
+	$(call pnr_run,flow/route.tcl) 2>&1 | tee $(BUILD)/route/route.log
+
+# ECO on the routed layout, which writes the final layout and netlist
+$(BUILD)/final/key: $(BUILD)/route/ananas_trg.odb FORCE
+	@$(call stage_key,$@,$< flow/eco.tcl flow/lib/clock.tcl scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
+
+$(BUILD)/final/ananas_trg.odb: $(BUILD)/final/key
+	$(call pnr_run,flow/eco.tcl) 2>&1 | tee $(BUILD)/final/eco.log
+
 $(BUILD)/%/ananas_trg.def: $(BUILD)/%/ananas_trg.odb
 	@test -f $@
+
+$(BUILD)/gplace/ananas_trg.v: $(BUILD)/gplace/ananas_trg.odb
+	@test -f $@
+
+$(BUILD)/final/ananas_trg.v: $(BUILD)/final/ananas_trg.odb
+	@test -f $@
+
+# GDS of the final layout, with the cells' and SRAMs' own layouts in place of their abstracts
+KLAYOUT ?= klayout
+SRAM_LIBRARY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(SRAM_MACROS),$(or $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef),$(SRAM_LIBRARY)/lef/$(macro).lef))
+LAYOUT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_LIBRARY)/gds/$(macro).gds)
+
+$(BUILD)/final/ananas_trg.gds: $(BUILD)/final/ananas_trg.def scripts/merge_gds.py
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd layout_def=$< -rd gds=$@ -rd top=ananas_trg \
+		-rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(LAYOUT_LEFS)" -rd libraries="$(LAYOUT_GDS)" 2>&1 | tee $(BUILD)/final/gds.log
+
+gds: $(BUILD)/final/ananas_trg.gds
+
+# Sign-off of the final layout, then the project's own sign-off scripts as make targets
+SIGNOFF_OUT ?= build/signoff/ananas_trg-$(VARIANT)
+SIGNOFF_ARGS ?=
+SIGNOFF_SCRIPTS ?=
+signoff: $(BUILD)/final/ananas_trg.gds $(BUILD)/final/ananas_trg.v $(BUILD)/synth/ananas_trg.v
+	$(MAKE) picture PICTURE_STAGE=final
+	status=0; \
+	signoff run signoff/ananas_trg.toml -D variant=$(VARIANT) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) \
+		$(SIGNOFF_ARGS) || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || status=1; done; \
+	exit $$status
 
 # Checks on the layout through global placement
 CHECK_STAGE ?= gplace
@@ -106,7 +161,7 @@ check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) VARIANT=$(VARIANT) \
 		$(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 
-ci-flow: gplace
+ci-flow: gplace $(BUILD)/gplace/ananas_trg.v
 	$(MAKE) check-flow check-floorplan
 
 # The floorplan check must fail on each bad case, on the item that the case names

@@ -65,6 +65,7 @@ set east_x [expr {$west_x + $buffer_width + $column_gap}]
 set row_top [expr {$core_y + $core_height}]
 set row_gaps [list $channel_width $back_gap $channel_width 0]
 set row_orients {R0 MX R0 MX}
+set channels {}
 for {set row 0} {$row < 4} {incr row} {
     set y [expr {$row_top - $buffer_height}]
     foreach layer [list [expr {2 * $row}] [expr {2 * $row + 1}]] x [list $west_x $east_x] {
@@ -72,6 +73,7 @@ for {set row 0} {$row < 4} {incr row} {
             -location [list $x $y] -orientation [lindex $row_orients $row]
     }
     set row_top [expr {$y - [lindex $row_gaps $row]}]
+    if {[lindex $row_gaps $row] == $channel_width} { lappend channels [list $row_top $y] }
 }
 
 # Put the band map flush with the west column's east side
@@ -101,6 +103,15 @@ foreach row [$block getRows] {
 set back_south [expr {$core_y + $core_height - 2 * $buffer_height - $channel_width - $back_gap}]
 create_blockage -region [list $west_x $back_south [expr {$east_x + $buffer_width}] [expr {$back_south + $back_gap}]] \
     -max_density $gap_blockage_density
+
+# Thin out the channels' west mouths, where the strip buses meet the channels' own wiring. The rows that
+# hold the capture registers stay out of it, because fixed cells may not lie under a blockage.
+set capture_band [expr {4 * $row_height + 1.0}]
+foreach channel $channels {
+    lassign $channel low high
+    create_blockage -region [list [expr {$west_x - $mouth_reach}] [expr {$low + $capture_band}] \
+        [expr {$west_x + $mouth_reach}] [expr {$high - $capture_band}]] -max_density $mouth_density
+}
 
 # Put the core clock in the middle of the south edge
 place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary

@@ -12,3 +12,4 @@ stitch_scan_chains clk $scan_chains_core apb_clk $scan_chains_apb
 
 report_stage_timing gplace
 save_stage gplace
+write_verilog $build_dir/gplace/ananas_trg.v

@@ -14,7 +14,7 @@ set signal_layers {Metal2 Metal5}
 set allowed_signal_layers {Metal1 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
-array set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+array set layer_adjustment {Metal2 0.5 Metal3 0.3 Metal4 0.05 Metal5 0.05}
 
 # Floorplan outline, in sites and rows of the core
 set core_sites 5786
@@ -38,6 +38,8 @@ set band_map_south 525.0
 set macro_halo 5.0
 set capture_reach 30.0
 set gap_blockage_density 30
+set mouth_reach 150.0
+set mouth_density 40
 
 # Pins, from the core's south-west corner
 set pin_region(pad) {left 40 480}
@@ -65,3 +67,28 @@ set tie_fanout 8
 set tie_span 40.0
 set scan_chains_core 7
 set scan_chains_apb 1
+
+# Clock tree
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set channel_layers {north {0 1 2 3} south {4 5 6 7}}
+set branch_buffer sg13g2_buf_8
+set sram_clock_lead 0.3
+set sram_clock_buffer sg13g2_buf_4
+set sram_buffer_delay 0.1
+
+# Post-tree repair
+set capacitance_scale(slow) 1.12
+set capacitance_scale(fast) 0.88
+set hold_margin 0.1
+set fanout_limit 8
+set fanout_buffer sg13g2_buf_4
+
+# Routing stage
+# Global routing still overfills a few gcells at the south channel's west mouth and in the column gap, by
+# under 10% of their derated capacity, which detailed routing absorbs. More than this stops the stage.
+set overflow_limit 400
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules IHP_rcx_patterns.rules

@@ -18,3 +18,14 @@ set_dont_use {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighol
 
 # Wire estimates from the kit's fitted values
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Scale the wire capacitance at each corner as sign-off's extraction does, maximum at slow and minimum at fast
+set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $channel] "\n"] {
+    if {![regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} continue
+    foreach corner $corners {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+            -capacitance [expr {$capacitance * $capacitance_scale($corner)}]
+    }
+}
+close $channel

@@ -33,10 +33,10 @@ proc format_time {seconds} {
 }
 
 # Report setup at the slow corner and hold at both, with a figure line for each
-proc report_stage_timing {name} {
+proc report_stage_timing {name {parasitics -placement}} {
     set report $::report_dir/$name.timing.rpt
     set figures $::report_dir/$name.figures
-    estimate_parasitics -placement
+    if {$parasitics ne ""} { estimate_parasitics $parasitics }
     report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
         -fields {slew capacitance fanout} -digits 3 > $report
     report_checks -path_delay min -corner slow -group_path_count 5 -digits 3 >> $report
@@ -53,4 +53,39 @@ proc report_stage_timing {name} {
     puts $channel [join $lines "\n"]
     close $channel
     puts "$name timing:\n[join $lines "\n"]"
+}
+
+# Extract the routed wires, and scale their capacitance at each corner as sign-off does
+proc extract_corners {name} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$::extraction_rules
+    set nominal $::report_dir/$name.spef
+    write_spef $nominal
+    set channel [open $nominal]
+    set text [read $channel]
+    close $channel
+    foreach corner $::corners {
+        set spef $::report_dir/$name.$corner.spef
+        set channel [open $spef w]
+        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $::capacitance_scale($corner) PF"]
+        close $channel
+        read_spef -corner $corner $spef
+    }
+    file delete $nominal
+}
+
+# Gcell edges and tracks over the derated capacity, from a congestion report
+proc count_overflow {report} {
+    set edges 0
+    set tracks 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {congestion:(\d+)} $line -> over]} {
+                incr edges
+                incr tracks $over
+            }
+        }
+        close $channel
+    }
+    list $edges $tracks
 }

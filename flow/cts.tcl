@@ -1,0 +1,86 @@
+# Ananas-TRG clock trees and post-tree repair
+
+source [file join [file dirname [info script]] lib flow.tcl]
+source $flow_dir/lib/ties.tcl
+source $flow_dir/lib/clock.tcl
+source $flow_dir/../scripts/clock_report.tcl
+open_stage place
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_clock_net [[$block findBTerm clk] getNet]
+
+# Give each channel a branch of its own, rooted at the column gap, for its SRAMs' clock pins and capture registers
+proc charge_buffer {layer} {
+    [ord::get_db_block] findInst "u_charge\\\[$layer\\\].u_buffer.u_sram.u_macro"
+}
+foreach {channel layers} $channel_layers {
+    lassign [lmap layer [lrange $layers 0 2] { charge_buffer $layer }] west east below
+    set x [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+    set y [expr {([[$west getBBox] yMin] + [[$below getBBox] yMax]) / 2}]
+    set pins {}
+    foreach layer $layers {
+        set macro [charge_buffer $layer]
+        lappend pins {*}[macro_clock_pins $macro]
+        foreach register [capture_registers $macro] { lappend pins [$register findITerm CLK] }
+    }
+    add_clock_buffer clk_channel_$channel $branch_buffer $core_clock_net $x $y $pins
+    puts "cts: channel $channel branch takes [llength $pins] clock pins at ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+}
+
+# Give the band map its own branch beside its pins too
+set band_map [$block findInst u_band_map.u_sram.u_macro]
+set pins [macro_clock_pins $band_map]
+foreach register [capture_registers $band_map] { lappend pins [$register findITerm CLK] }
+set box [$band_map getBBox]
+add_clock_buffer clk_band_map $branch_buffer $core_clock_net [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {[$box yMin] - round(6 * $dbu)}] $pins
+detailed_placement
+
+# Build both trees with leaves inside the fanout limit, and bound the skew so that the builder
+# balances the tree instead of spending skew on paths
+set_cts_config -sink_clustering_size $clock_cluster_size
+clock_tree_synthesis -max_skew $clock_max_skew
+estimate_parasitics -placement
+
+# Clock each SRAM ahead of its capture registers, for the read path's margin
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach inst $macros {
+    lassign [lead_macro_clock $inst $sram_clock_lead slow $sram_clock_buffer $sram_buffer_delay $fanout_limit] \
+        net capture target
+    puts [format "cts: %s clocked from %s, capture registers at %.3f ns" [$inst getName] $net $capture]
+}
+detailed_placement
+
+# Port budgets follow the tree, so read the constraints again against the built clocks
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+# Mend slew, load and fanout, then setup
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+
+# Mend hold at both corners with a margin for the SRAMs' inputs
+repair_timing -hold -hold_margin $hold_margin
+share_tie_cells $tie_fanout $tie_span
+
+# Split any net that repair left over the fanout limit, the scan enable's tree included
+foreach item [fanout_violations $fanout_limit] {
+    lassign $item net loads
+    puts "cts: $net drives $loads pins, split by [split_fanout $net $fanout_limit $fanout_buffer] buffers"
+}
+detailed_placement
+check_placement
+
+# Report the tree and timing
+estimate_parasitics -placement
+report_stage_timing cts
+report_clock_tree cts $report_dir $corners
+report_design_area > $report_dir/cts.area.rpt
+report_cts -out_file $report_dir/cts.tree.rpt
+save_stage cts

@@ -1,0 +1,74 @@
+# Ananas-TRG routed-layout ECO
+
+source [file join [file dirname [info script]] lib flow.tcl]
+source $flow_dir/lib/clock.tcl
+source $flow_dir/../scripts/clock_report.tcl
+set ::clock_tree_built 1
+open_stage route
+set block [ord::get_db_block]
+
+# Time the routed layout as sign-off does, on extracted wires at each corner
+extract_corners eco
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set setup [sta::worst_slack_scene $slow max]
+set hold [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min])}]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew, load or fanout violations" \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $limits]
+
+# Each net by its pins and where they stand, to find the nets that the repair touches
+proc net_signatures {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+        }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+
+if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+    puts "eco: nothing to repair, the routed layout is final"
+} else {
+    set before [net_signatures]
+
+    # Repair on the extracted wires, then legalize the new and resized cells among the fill
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+
+    # Take the wires off every net whose pins changed, and route those nets again
+    set touched 0
+    dict for {name pins} [net_signatures] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
+    puts "eco: $touched nets rerouted"
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $report_dir/eco.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+    global_connect
+}
+
+# Write the final layout and netlist before extraction, which drops the router's patches
+set antennas [check_antennas -report_file $report_dir/final.antenna.rpt]
+puts "eco: $antennas antenna violations"
+save_stage final
+write_verilog $build_dir/final/ananas_trg.v
+extract_corners final
+report_stage_timing final ""
+report_clock_tree final $report_dir $corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final.electrical.rpt

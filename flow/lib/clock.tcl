@@ -1,0 +1,170 @@
+# Ananas-TRG clock tree helpers
+
+# Midpoint of the early and late arrival of the rising clock edge at a pin, at one corner
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]: $text"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Registers whose D pin an SRAM's read data drives
+proc capture_registers {macro} {
+    set registers {}
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} { lappend registers [$load getInst] }
+        }
+    }
+    lsort -unique $registers
+}
+
+proc macro_clock_pins {macro} {
+    set pins {}
+    foreach iterm [$macro getITerms] {
+        if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend pins $iterm }
+    }
+    return $pins
+}
+
+# A buffer at a point, driving a new clock net of the given name that takes over the given pins
+proc add_clock_buffer {name master input_net x y pins} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $buffer
+}
+
+# The clock buffers and nets between a pin and the clock port, nearest first
+proc clock_ancestors {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        lappend nets $net
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "" || ![[$driver getMaster] isCore] || [$driver findITerm A] eq "NULL"} break
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} { lappend nets $net }
+    return $nets
+}
+
+proc net_driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+    }
+    foreach port [$net getBTerms] { return [get_ports [$port getName]] }
+    error "net [$net getName] has no driver"
+}
+
+proc signal_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+# Hang an SRAM's clock pins on a buffer of their own, fed from the tree net above its capture registers
+# whose arrival comes nearest the lead, and remove the leaf buffers that this leaves without a load.
+proc lead_macro_clock {macro lead corner buffer_master buffer_delay fanout_limit} {
+    set registers [capture_registers $macro]
+    if {![llength $registers]} { error "[$macro getName] has no capture registers" }
+    set arrivals [lmap register $registers { clock_arrival [get_pins [$register getName]/CLK] $corner }]
+    set target [expr {[mean $arrivals] - $lead - $buffer_delay}]
+
+    # Rank the nets above the capture registers by how near their driver's arrival lies to the target
+    set best ""
+    set best_error 1e9
+    set seen {}
+    foreach register $registers {
+        foreach net [lrange [clock_ancestors [$register findITerm CLK]] 1 end] {
+            if {[dict exists $seen $net] || [signal_loads $net] >= $fanout_limit} continue
+            dict set seen $net 1
+            set error [expr {abs([clock_arrival [net_driver_pin $net] $corner] - $target)}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+    }
+    if {$best eq ""} { error "no net above the capture registers of [$macro getName] has room for another load" }
+
+    # Place the buffer just off the pins and move them to it
+    set pins [macro_clock_pins $macro]
+    set old_nets [lsort -unique [lmap iterm $pins { $iterm getNet }]]
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set box [$macro getBBox]
+    set halo [expr {round(6.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $halo : [$box yMax] + $halo}]
+    set name "clk_lead_[regsub -all {\W+} [$macro getName] _]"
+    add_clock_buffer $name $buffer_master $best $x $y $pins
+    foreach net $old_nets { remove_unloaded_buffers $net }
+    return [list [$best getName] [mean $arrivals] $target]
+}
+
+proc remove_unloaded_buffers {net} {
+    while {$net ne "NULL" && [signal_loads $net] == 0 && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# Nets, clocks and supplies aside, whose loads exceed the fanout limit
+proc fanout_violations {limit} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        set loads [signal_loads $net]
+        if {$loads > $limit} { lappend found [list [$net getName] $loads] }
+    }
+    return $found
+}
+
+# Move the loads of a net beyond the fanout limit onto buffers, nearest loads together, using as few
+# buffers as keep the net itself within the limit
+proc split_fanout {net_name limit master} {
+    set net [[ord::get_db_block] findNet $net_name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+    set count [llength $loads]
+    set buffers 1
+    while {$limit - $buffers + $buffers * $limit < $count} { incr buffers }
+    set moved [lrange [lsort -integer -index 0 $loads] [expr {$limit - $buffers}] end]
+    set size [expr {int(ceil([llength $moved] / double($buffers)))}]
+    for {set first 0} {$first < [llength $moved]} {incr first $size} {
+        set group [lrange $moved $first [expr {$first + $size - 1}]]
+        insert_buffer -buffer_cell $master -load_pins [lmap load $group { lindex $load 2 }] \
+            -buffer_name ${net_name}_split -net_name ${net_name}_split
+    }
+    return $buffers
+}
