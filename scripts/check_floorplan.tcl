@@ -129,7 +129,8 @@ if {$legalized} {
 result "keep-outs" [expr {[llength $intruders] == 0}] \
     "[llength $intruders] rows[expr {$legalized ? " and cells" : ""}] within $macro_halo um of a macro[expr {[llength $intruders] ? ": [join [lrange $intruders 0 4] {, }]" : ""}]"
 
-# A partial blockage between the middle rows' backs, and no rows in the gap between the columns
+# Partial blockages between the middle rows' backs and at both channels' west mouths, and no rows in the
+# gap between the columns
 set partial 0
 foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} { incr partial }
@@ -145,8 +146,8 @@ if {[dict size $charge_buffers] == 8} {
         }
     }
 }
-result blockages [expr {$partial == 1 && $gap_rows == 0}] \
-    "$partial partial blockage, planned 1 between the middle rows' backs; $gap_rows rows in the gap between the columns"
+result blockages [expr {$partial == 3 && $gap_rows == 0}] \
+    "$partial partial blockages, planned 1 between the middle rows' backs and 2 at the channel mouths; $gap_rows rows in the gap between the columns"
 
 # Each interface on its own edge, nothing on the north edge
 proc pin_edge {box} {
