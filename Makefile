@@ -12,6 +12,7 @@ OPENROAD ?= openroad
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/equiv.mk
+-include tools/checks.mk
 .DEFAULT_GOAL := place
 
 SHELL := /bin/bash
@@ -137,7 +138,7 @@ gds: $(BUILD)/final/ananas_trg.gds
 # Sign-off of the final layout, then the project's own sign-off scripts as make targets
 SIGNOFF_OUT ?= build/signoff/ananas_trg-$(VARIANT)
 SIGNOFF_ARGS ?=
-SIGNOFF_SCRIPTS ?=
+SIGNOFF_SCRIPTS ?= $(if $(wildcard tools/checks.mk),scan-sim reset-x)
 signoff: $(BUILD)/final/ananas_trg.gds $(BUILD)/final/ananas_trg.v $(BUILD)/synth/ananas_trg.v
 	$(MAKE) picture PICTURE_STAGE=final
 	status=0; \
