@@ -36,6 +36,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits are ignored"
+
 # Decks
 [decks]
 extra_rules = false
