@@ -34,3 +34,12 @@ Each row is a run that decided something. Its record is the file named in the fi
      - 935 edges over derated capacity
      - not run
      - 2,446,000 (cells and macros)
+   * - r03_first_full_pass
+     - fe8d0d9
+     - GDS, whole sign-off (FAIL, 27 passed)
+     - +0.811
+     - 0.0
+     - +0.072
+     - 309 tracks over derated capacity at global route
+     - 0
+     - 1,234,900 cells, 4,818,600 core
