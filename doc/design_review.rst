@@ -37,17 +37,17 @@ The architecture plan was reviewed before any design work, against the requireme
      - The cell table summed to 31,300 before scan, but tie cells for 2,254 SRAM tie-off pins, clock leaf buffers, scan-enable buffers and about 470 SRAM hold delays add at least 1,590 cells.
      - medium
      - The cell table counts ties, hold delays, buffers and the written bits. ``CENTROID_UNITS`` is set from the first synthesis to come nearest 31,500 placed cells.
-     - first synthesis run record in ``runs/``
+     - run record r01 (first synthesis)
    * - DR-6
      - The dual-port macro's slow-corner hold on ``A_DIN`` is about 1.02 ns. With the SRAM clock 0.3 ns early and a scan flop's clock-to-output of about 0.35 ns, hold misses by about 0.42 ns on every SRAM data input. The plan had checked hold at the fast corner only.
      - medium
      - A delay cell on every SRAM data and address input, counted in the cell table. Hold is met at both corners.
-     - placed timing in ``runs/``, sign-off hold at slow and fast
+     - run record r03 (a delay cell on every SRAM input, sign-off hold +0.246 ns slow and +0.072 ns fast)
    * - DR-7
      - The band map is 99 um wider than a buffer column. Aligned with the column's west edge, it covered the gap between the columns and the clock entry at the middle of the south edge.
      - low
      - The band map sits at x 461 to 1,245 um, flush with the west column's east side.
-     - floorplan script and the floorplan check in CI
+     - ``flow/floorplan.tcl`` and the floorplan check in CI (``make check-floorplan``)
    * - DR-8
      - Pad frames stop for a while and resume at a BCID 1,025 crossings later. Its slot still holds words written for the crossing before the gap, whose tags match, so stale charges are used. A skipped crossing also leaves its slot uncleared.
      - medium
