@@ -414,3 +414,49 @@ Power grid
 ----------
 
 The grid uses Metal1 rails, Metal5 straps running east and west, and TopMetal1 straps running north and south, which are the block's supply pins (3.2 um wide at a 75.6 um pitch). Every SRAM's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` reach the grid through Metal5 straps across them, spaced to leave Metal5 tracks over the macros. TopMetal2 belongs to the chip.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the middle of the south edge and drives about 11,200 registers and the nine SRAMs. Its tree gives each channel of the buffer array and the band map a branch of their own, so that the SRAM clock pins and their capture registers share the branch's delay. The SRAM clock pins hang on a buffer of their own that is fed from the branch about 0.3 ns ahead of the capture registers, because the 2P macro's read takes 6.56 ns of the 8.316 ns period at the slow corner. Leaves hold at most eight sinks, which is the PDK's fanout limit, and skew is bounded at 0.15 ns inside each branch so that the tree builder does not spend it on timing. ``apb_clk`` has a small tree of its own for its 91 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Mean latency (ns)
+     - Spread (ns)
+     - Port registers from the mean (ns)
+   * - ``core_clk``, slow
+     - 1.561
+     - 0.432
+     - 0.139
+   * - ``core_clk``, fast
+     - 0.670
+     - 0.249
+     - 0.101
+   * - ``apb_clk``, slow
+     - 0.652
+     - 0.027
+     - 0.017
+
+The SRAM clocks lead their capture registers by 0.13 to 0.28 ns at the slow corner (run record r03).
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - 2P SRAM read into the capture register
+     - 8.316 - 0.25 uncertainty - 6.56 clock to output - about 0.1 setup, less 5% derate on the read, leaves about 1.1 ns for the wire and skew, plus the SRAM clock's lead
+   * - SRAM data and address inputs, hold
+     - the macro's hold of about 1.0 ns against a flop's clock to output of about 0.35 ns needs a delay cell on every input, at both corners
+   * - Pad frame inputs
+     - 8.316 - 3.3 budget - 0.25 uncertainty leaves 4.8 ns to the port registers
+   * - Strip inputs
+     - 8.316 - 4.2 budget - 0.25 uncertainty leaves 3.9 ns to the port registers
+   * - Candidate output
+     - 8.316 - 3.7 budget - 0.25 uncertainty leaves 4.4 ns from the output register
