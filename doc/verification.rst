@@ -42,7 +42,7 @@ Testbench
    * - ``resets``
      - each reset alone in mid-traffic, a core reset during a band map write (DR-4), overlapping resets, and an access in the first accepted cycle after each reset
 
-The bench runs in Verilator, as sign-off builds it, and in the simulator (``make sim-verilator-all``, ``make sim-poppy-all``).
+The bench runs in Verilator, as sign-off builds it (``make sim-verilator-all``), and in the simulator that ``tools/README.rst`` names.
 
 Sign-off's function checks
 ==========================
