@@ -92,6 +92,43 @@ proc inst_center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A flop whose clear comes from a reset, not from a tie cell, seen back through buffers and inverters
+proc has_async_reset {inst} {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL"} { return 0 }
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return 0 }
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} { return 0 }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} { return 1 }
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} { return 1 }
+    }
+    return 1
+}
+
+# Join a chain's strings, moving the last one that ends on a flop with an asynchronous reset to the end.
+# A flop without one (an SRAM's read capture register) would leave scan_out unknown after reset, and
+# whole strings keep a synchronizer's first stage off the end.
+proc join_strings {strings} {
+    for {set index [expr {[llength $strings] - 1}]} {$index >= 0} {incr index -1} {
+        if {[has_async_reset [lindex $strings $index end]]} break
+    }
+    if {$index < 0} { error "scan: no flop of the chain that starts at [[lindex $strings 0 0] getName] has a reset" }
+    set last [lindex $strings $index]
+    set chain {}
+    foreach string [lreplace $strings $index $index] { lappend chain {*}$string }
+    lappend chain {*}$last
+    return $chain
+}
+
 # Order strings in serpentine bands of this height
 proc serpentine {strings band} {
     set keyed {}
@@ -209,13 +246,9 @@ proc stitch_scan_chains {core_clock core_chains apb_clock apb_chain} {
     foreach item [lsort -integer -index 0 $by_x] { lappend ordered [lindex $item 1] }
     set chains {}
     foreach group [split_strings $ordered $core_chains] {
-        set chain {}
-        foreach string [serpentine $group $band] { lappend chain {*}$string }
-        lappend chains $chain
+        lappend chains [join_strings [serpentine $group $band]]
     }
-    set apb_order {}
-    foreach string [serpentine $strings($apb_clock) $band] { lappend apb_order {*}$string }
-    lappend chains $apb_order
+    lappend chains [join_strings [serpentine $strings($apb_clock) $band]]
 
     # Connect scan_in, each Q to the next SCD, and the last Q to scan_out
     set index 0
@@ -237,7 +270,7 @@ proc stitch_scan_chains {core_clock core_chains apb_clock apb_chain} {
             remove_dead_logic $old
         }
         $out connect $net
-        puts "scan: chain $index has [llength $chain] flops on $domain([lindex $chain 0])"
+        puts "scan: chain $index has [llength $chain] flops on $domain([lindex $chain 0]), ending on [[lindex $chain end] getName]"
         incr index
     }
 }
