@@ -3,7 +3,8 @@
 # Midpoint of the early and late arrival of the rising clock edge at a pin, at one corner
 proc clock_arrival {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]
+        || ![string is double -strict $early] || ![string is double -strict $late]} {
         error "no rising clock arrival at [get_full_name $pin]: $text"
     }
     expr {($early + $late) / 2.0}
@@ -99,7 +100,9 @@ proc lead_macro_clock {macro lead corner buffer_master buffer_delay fanout_limit
         foreach net [lrange [clock_ancestors [$register findITerm CLK]] 1 end] {
             if {[dict exists $seen $net] || [signal_loads $net] >= $fanout_limit} continue
             dict set seen $net 1
-            set error [expr {abs([clock_arrival [net_driver_pin $net] $corner] - $target)}]
+            # A driver that the timer gives no rising arrival (a tree root on the port) is no candidate
+            if {[catch {clock_arrival [net_driver_pin $net] $corner} arrival]} continue
+            set error [expr {abs($arrival - $target)}]
             if {$error < $best_error} {
                 set best $net
                 set best_error $error
