@@ -87,7 +87,7 @@ $(BUILD)/gplace/ananas_trg.odb: $(BUILD)/gplace/key
 
 # Repair, detailed placement and timing repair
 $(BUILD)/place/key: $(BUILD)/gplace/ananas_trg.odb FORCE
-	@$(call stage_key,$@,$< flow/place_detail.tcl flow/lib/ties.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
+	@$(call stage_key,$@,$< flow/place_detail.tcl flow/lib/ties.tcl flow/lib/ports.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
 
 $(BUILD)/place/ananas_trg.odb: $(BUILD)/place/key
 	$(call pnr_run,flow/place_detail.tcl) 2>&1 | tee $(BUILD)/place/place.log
@@ -108,7 +108,7 @@ $(BUILD)/route/ananas_trg.odb: $(BUILD)/route/key
 
 # ECO on the routed layout, which writes the final layout and netlist
 $(BUILD)/final/key: $(BUILD)/route/ananas_trg.odb FORCE
-	@$(call stage_key,$@,$< flow/eco.tcl flow/lib/clock.tcl scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
+	@$(call stage_key,$@,$< flow/eco.tcl flow/lib/clock.tcl flow/lib/ports.tcl scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
 
 $(BUILD)/final/ananas_trg.odb: $(BUILD)/final/key
 	$(call pnr_run,flow/eco.tcl) 2>&1 | tee $(BUILD)/final/eco.log

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] lib flow.tcl]
 source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/ports.tcl
 source $flow_dir/../scripts/clock_report.tcl
 set ::clock_tree_built 1
 open_stage route
@@ -32,7 +33,11 @@ proc net_signatures {} {
     return $found
 }
 
-if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+set bare [bare_ports]
+puts "eco: [llength $bare] ports meet logic without a buffer: [lmap port $bare { $port getName }]"
+set bare [llength $bare]
+
+if {$setup >= 0 && $hold >= 0 && $limits == 0 && $bare == 0} {
     puts "eco: nothing to repair, the routed layout is final"
 } else {
     set before [net_signatures]
@@ -40,6 +45,7 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0} {
     # Repair on the extracted wires, then legalize the new and resized cells among the fill
     remove_fillers
     global_route -start_incremental
+    buffer_bare_ports $port_buffer $port_buffer_inset * {}
     repair_design
     repair_timing -setup
     repair_timing -hold -hold_margin 0.05
@@ -72,3 +78,8 @@ extract_corners final
 report_stage_timing final ""
 report_clock_tree final $report_dir $corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final.electrical.rpt
+set bare [bare_ports]
+set channel [open $report_dir/final.figures a]
+puts $channel "bare_ports [llength $bare]"
+close $channel
+puts "eco: [llength $bare] ports meet logic without a buffer: [lmap port $bare { $port getName }]"

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] lib flow.tcl]
 source $flow_dir/lib/ties.tcl
+source $flow_dir/lib/ports.tcl
 open_stage gplace
 
 # Mend slew, load and fanout, the scan enable's tree included
@@ -13,6 +14,10 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 share_tie_cells $tie_fanout $tie_span
+
+# Buffer the ports that would still meet logic at the end, beside their pins
+set count [buffer_bare_ports $port_buffer $port_buffer_inset $port_buffer_buses $port_buffer_bits]
+puts "place: $count ports buffered, [llength [bare_ports]] left to hold repair"
 detailed_placement
 check_placement
 

@@ -39,7 +39,7 @@ set macro_halo 5.0
 set capture_reach 30.0
 set gap_blockage_density 30
 set mouth_reach 150.0
-set mouth_density 40
+set mouth_density 30
 
 # Pins, from the core's south-west corner
 set pin_region(pad) {left 40 480}
@@ -67,6 +67,18 @@ set tie_fanout 8
 set tie_span 40.0
 set scan_chains_core 7
 set scan_chains_apb 1
+set port_buffer sg13g2_buf_2
+set port_buffer_inset 2.0
+
+# Ports that the finished layout left without a buffer, where hold repair buffers the rest. Buffering
+# every port at placement overfilled the south channel's west mouth.
+set port_buffer_buses {apb_* rst_n scan_out*}
+set port_buffer_bits {
+    strip_charge[93] strip_charge[94] strip_charge[126] strip_charge[130] strip_charge[133] strip_charge[135]
+    strip_charge[170] strip_charge[171] strip_charge[172] strip_charge[173] strip_charge[175] strip_charge[179]
+    strip_charge[180] strip_charge[181] strip_charge[183] strip_charge[184] strip_charge[185] strip_charge[187]
+    strip_group[35] strip_group[41]
+}
 
 # Clock tree
 set clock_cluster_size 8
