@@ -18,7 +18,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn gplace place cts route final gds signoff ci-flow check-flow check-floorplan check-floorplan-selftest picture clean FORCE
+.PHONY: synth floorplan pdn gplace place cts route final gds views signoff ci-flow check-flow check-floorplan check-floorplan-selftest picture clean FORCE
 
 # Revision
 FIT_QUALITY_base := 0
@@ -135,11 +135,48 @@ $(BUILD)/final/ananas_trg.gds: $(BUILD)/final/ananas_trg.def scripts/merge_gds.p
 
 gds: $(BUILD)/final/ananas_trg.gds
 
+# Hand-off views of the final layout: netlist, GDS, abstract, timing models, parasitics and constraints
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+VIEW_FILES := $(VIEWS)/ananas_trg.v $(VIEWS)/ananas_trg.gds $(VIEWS)/ananas_trg.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ananas_trg_$(corner).lib $(VIEWS)/ananas_trg.$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/ananas_trg.$(mode).sdc)
+views_run = VIEWS_DIR=$(VIEWS) VIEWS_STEP=$(1) $(2) $(call pnr_run,flow/views.tcl) > $(VIEWS)/$(3).log 2>&1 \
+	|| { tail -n 20 $(VIEWS)/$(3).log; exit 1; }
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/ananas_trg.v: $(BUILD)/final/ananas_trg.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/ananas_trg.gds: $(BUILD)/final/ananas_trg.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/ananas_trg.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ananas_trg.$(corner).spef) &: \
+		$(BUILD)/final/ananas_trg.odb flow/views.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS)
+	$(call views_run,abstract,,abstract)
+
+# The timing models are written from the functional constraints without the board's driving cell,
+# which the model would otherwise count into every arc
+$(VIEWS)/model.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS)
+	sed -e '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/ananas_trg_%.lib: $(VIEWS)/ananas_trg.%.spef $(VIEWS)/model.sdc flow/views.tcl
+	$(call views_run,model,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS)/model.sdc,model_$*)
+
+$(VIEWS)/ananas_trg.%.sdc: constraints/ananas_trg.%.sdc $(VIEWS)/ananas_trg.typ.spef flow/views.tcl
+	$(call views_run,sdc,VIEWS_MODE=$* VIEWS_SDC=$<,sdc_$*)
+
 # Sign-off of the final layout, then the project's own sign-off scripts as make targets
 SIGNOFF_OUT ?= build/signoff/ananas_trg-$(VARIANT)
 SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS ?= $(if $(wildcard tools/checks.mk),scan-sim reset-x)
-signoff: $(BUILD)/final/ananas_trg.gds $(BUILD)/final/ananas_trg.v $(BUILD)/synth/ananas_trg.v
+signoff: $(BUILD)/final/ananas_trg.gds $(BUILD)/final/ananas_trg.v $(BUILD)/synth/ananas_trg.v views
 	$(MAKE) picture PICTURE_STAGE=final
 	status=0; \
 	signoff run signoff/ananas_trg.toml -D variant=$(VARIANT) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) \
