@@ -43,3 +43,12 @@ Each row is a run that decided something. Its record is the file named in the fi
      - 309 tracks over derated capacity at global route
      - 0
      - 1,234,900 cells, 4,818,600 core
+   * - r04_clean_signoff
+     - 9b3cb26
+     - GDS, whole sign-off (PASS)
+     - +0.950
+     - 0.0
+     - +0.098
+     - 399 tracks over derated capacity at global route
+     - 0
+     - 1,221,900 cells, 4,818,600 core
