@@ -47,7 +47,7 @@ The bench runs in Verilator, as sign-off builds it (``make sim-verilator-all``),
 Sign-off's function checks
 ==========================
 
-``make ci`` runs sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks on every change. At commit c06c0fa they gave:
+``make ci`` runs sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks on every change. The whole sign-off of commit 9b3cb26 (run record r04) gave:
 
 .. list-table::
    :header-rows: 1
@@ -59,14 +59,16 @@ Sign-off's function checks
    * - coverage
      - 100% of lines (997 of 997), 99.7% of branches (306 of 307)
    * - mutants
-     - 26 of 30 caught over all modules, 20 of 20 in control logic
+     - 27 of 30 caught over all modules, 20 of 20 in control logic
+   * - gatesim
+     - every run passes on the synthesized and the routed netlist, from three random starts and from all ones
 
 The branch not reached is the test-mode arm of the reset synchronizer's bypass, which the bench never takes because it holds ``test_mode`` low.
 
 Known weaknesses
 ================
 
-Four mutants survive. None of them changes a port in functional mode, as far as reasoning shows, and none was removed by changing the design.
+Three mutants survive the run of commit 9b3cb26, and a fourth (the held mask of the BCID vote) survived the run of commit c06c0fa. None of them changes a port in functional mode, as far as reasoning shows, and none was removed by changing the design.
 
 .. list-table::
    :header-rows: 1
@@ -84,4 +86,4 @@ Four mutants survive. None of them changes a port in functional mode, as far as 
 
 The tag compare of the charge buffers cannot change a result in simulation, because the arrival window and the slot clears already guarantee that a word with its written bit set carries its crossing's tag. It stays, because it is what rejects a word whose tag an upset has changed in the SRAM, which no simulation of the RTL can produce.
 
-Not run yet: the bench on the netlists (sign-off's ``gatesim``), the scan shift simulation and the four-state reset check on the final netlist, and the final revision's cases.
+The scan shift simulation (``make scan-sim``) and the four-state reset check (``make reset-x``) pass on the routed ``base`` netlist. Not run yet: the final revision's cases, which the model can write but the bench has no way to select until the ``final`` revision is built.
