@@ -86,4 +86,4 @@ Three mutants survive the run of commit 9b3cb26, and a fourth (the held mask of 
 
 The tag compare of the charge buffers cannot change a result in simulation, because the arrival window and the slot clears already guarantee that a word with its written bit set carries its crossing's tag. It stays, because it is what rejects a word whose tag an upset has changed in the SRAM, which no simulation of the RTL can produce.
 
-The scan shift simulation (``make scan-sim``) and the four-state reset check (``make reset-x``) pass on the routed ``base`` netlist. Not run yet: the final revision's cases, which the model can write but the bench has no way to select until the ``final`` revision is built.
+The scan shift simulation (``make scan-sim``) and the four-state reset check (``make reset-x``) pass on the routed ``base`` netlist. Not run yet: the ``final`` revision's cases. The bench picks ``tests/cases/final/`` when the ID register reads revision 1, but those cases and a design description that builds the ``final`` top for sign-off do not exist yet.
