@@ -18,7 +18,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn gplace place cts route final gds views signoff ci-flow check-flow check-floorplan check-floorplan-selftest picture clean FORCE
+.PHONY: synth floorplan pdn gplace place cts route final gds views signoff ci-flow check-flow check-floorplan check-floorplan-place check-floorplan-selftest picture clean FORCE
 
 # Revision
 FIT_QUALITY_base := 0
@@ -175,7 +175,7 @@ $(VIEWS)/ananas_trg.%.sdc: constraints/ananas_trg.%.sdc $(VIEWS)/ananas_trg.typ.
 # Sign-off of the final layout, then the project's own sign-off scripts as make targets
 SIGNOFF_OUT ?= build/signoff/ananas_trg-$(VARIANT)
 SIGNOFF_ARGS ?=
-SIGNOFF_SCRIPTS ?= $(if $(wildcard tools/checks.mk),scan-sim reset-x)
+SIGNOFF_SCRIPTS ?= check-floorplan-place $(if $(wildcard tools/checks.mk),scan-sim reset-x)
 signoff: $(BUILD)/final/ananas_trg.gds $(BUILD)/final/ananas_trg.v $(BUILD)/synth/ananas_trg.v views
 	$(MAKE) picture PICTURE_STAGE=final
 	status=0; \
@@ -198,6 +198,10 @@ check-flow: $(CHECK_DEF)
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) VARIANT=$(VARIANT) \
 		$(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+
+# Hold the placed design to the utilization and the other floorplan targets
+check-floorplan-place: place
+	$(MAKE) check-floorplan CHECK_STAGE=place
 
 ci-flow: gplace $(BUILD)/gplace/ananas_trg.v
 	$(MAKE) check-flow check-floorplan

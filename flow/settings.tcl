@@ -21,6 +21,8 @@ set core_sites 5786
 set core_rows 459
 set core_margin_x 10.08
 set core_margin_y 11.34
+set outline_ratio_min 1.5
+set outline_ratio_max 1.7
 set utilization_target(base) 50.0
 set utilization_tolerance(base) 2.0
 set utilization_max(final) 54.0

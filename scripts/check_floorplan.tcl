@@ -32,6 +32,14 @@ if {[info exists utilization_max($variant)]} {
     result utilization [expr {$utilization >= $low && $utilization <= $high}] "$text, target $low to $high%"
 }
 
+# Outline about 1.6 to 1, long side east to west
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set ratio [expr {$die_width / $die_height}]
+result outline [expr {$ratio >= $outline_ratio_min && $ratio <= $outline_ratio_max}] \
+    [format "die %.2f x %.2f um, %.2f to 1, allowed %.2f to %.2f" $die_width $die_height $ratio \
+    $outline_ratio_min $outline_ratio_max]
+
 # Find the macros by their place in the hierarchy
 set charge_buffers {}
 set band_map ""
