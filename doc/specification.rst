@@ -117,17 +117,17 @@ The pipeline is a fixed sequence of stages. A crossing enters it when its third 
    * - E20
      - position of a shared unit's second layer
      - ``centroid``
-   * - E21 to E23
-     - fit: sums, products, numerators and denominator
+   * - E21
+     - fit: sums over the used layers
      - ``track_fit``
-   * - E24 to E27
-     - fit: divisions
+   * - E22
+     - fit: numerators and denominator
      - ``track_fit``
-   * - E28
-     - clamps and IP-pointing slope
-     - ``ip_window``
+   * - E23 to E28
+     - fit: divisions, two quotient bits a stage, then signs and clamps at E28
+     - ``track_fit``
    * - E29
-     - window check and angle
+     - IP-pointing slope, window check and angle
      - ``ip_window``
    * - E29 to E31
      - fit quality in ``final`` (residuals, absolute sum, clip and cut), alignment in ``base``
