@@ -6,7 +6,7 @@ Ananas-TRG is the segment trigger of one chamber region of a muon endcap sector.
 
 The block is one flat level, ``ananas_trg``, on IHP SG13G2 with nine of the PDK's SRAMs. It runs on a 120.24 MHz core clock, three cycles for each 40.08 MHz bunch crossing, and answers every crossing a fixed 32 cycles after its last pad word. Two revisions are built from one tree: ``base``, whose fit-quality field is zero, and ``final``, which adds the fit-quality word and its cut. The revisions have the same outline, pins and latency.
 
-Ports and registers are listed in the interface description (Ananas-TRG interface). The RTL was frozen at commit f418ec8. From then on a change to it needs a reason from a report, a review finding or a failing test. This document defines what the block computes and when, bit for bit, so that a model and a testbench can be written from it.
+Ports and registers are listed in the interface description (Ananas-TRG interface). This document defines what the block computes and when, bit for bit, so that a model and a testbench can be written from it. The RTL was frozen at commit f418ec8, and from then on a change to it needs a reason from a report, a review finding or a failing test.
 
 Clocks, resets and modes
 ========================
