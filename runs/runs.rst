@@ -52,3 +52,12 @@ Each row is a run that decided something. Its record is the file named in the fi
      - 399 tracks over derated capacity at global route
      - 0
      - 1,221,900 cells, 4,818,600 core
+   * - r05_route_overflow_study
+     - be8828f
+     - global route, three seeds a change (no change taken)
+     - +0.236 to +0.598 (r2)
+     -
+     - +0.086 (r2, fast)
+     - 399, 1,717 and 665 tracks unchanged; 25, 394 and 202 with r2
+     - not routed
+     -
