@@ -338,9 +338,11 @@ Where requests meet
      - the injected copies hold their reset values for exactly one core cycle, so ``CNT_TMR`` counts 1 for each injection that changes a register's value
    * - A core reset during traffic
      - see the specification's section on resets; no candidate is sent for a crossing whose E0 lies before the core leaves reset
+   * - A transfer to the core domain or the band map and a core reset
+     - the transfer waits with ``apb_pready`` low until the APB domain sees the core reset end, and is then made once, even if the core had performed it before the reset; a transfer that completed before the reset is not made again
    * - An APB reset during traffic
      - the trigger is unaffected, candidates keep their fixed latency
    * - The first cycle after a core reset
-     - a pad word 0 or a strip sampled at edge 3 (counting the first edge after ``rst_n`` rises as 1) is accepted, although no strip is accepted until the first crossing has passed its clear edge
+     - a pad word 0 or a strip sampled at edge 3 (counting the first edge after ``rst_n`` rises as 1) is accepted, although no strip is accepted until the first fetch slot has passed its clear edge; an APB transfer to the core domain started in that cycle waits until the APB domain sees the core reset end, two ``apb_clk`` edges after the core's own reset releases
    * - The first cycle after an APB reset
      - a transfer whose setup phase is sampled at edge 3 of ``apb_clk`` is accepted

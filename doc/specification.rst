@@ -94,7 +94,7 @@ The pipeline is a fixed sequence of stages. A crossing enters it when its third 
      - band map word captured
      - ``band_map``
    * - E10
-     - parity check and follow check, word 0 read addresses loaded into the pin registers of all eight buffers
+     - parity check, local BCID check, word 0 read addresses loaded into the pin registers of all eight buffers
      - ``fetch_ctrl``, ``charge_buffer``
    * - E11, E12
      - word 1 and word 2 read addresses loaded into the pin registers
@@ -170,7 +170,7 @@ A layer passes when all of the following hold, and is masked otherwise:
 - the BCID is below 3564,
 - the layer is enabled in ``LAYER_ENABLE``.
 
-The crossing's BCID is decided by vote among the passing layers. Each passing layer scores the number of passing layers, itself included, that carry the same BCID. The BCID of the layer with the highest score is taken, and a tie goes to the lowest-numbered layer. A passing layer whose BCID differs from the crossing's is masked too. A layer that is masked contributes no pad hits. When no layer passes, the crossing has no BCID. It then takes no further part: it has no fetch slot, does not clear a buffer slot, and sends no candidate.
+The crossing's BCID is decided by vote among the passing layers. Each passing layer scores the number of passing layers, itself included, that carry the same BCID. The BCID of the layer with the highest score is taken, and a tie goes to the lowest-numbered layer. A passing layer whose BCID differs from the crossing's is masked too. A layer that is masked contributes no pad hits. When no layer passes, the crossing has no BCID. It then finds no tower and sends no candidate, but it still advances the local BCID and, once that is locked, has a fetch slot that clears a buffer slot (see Local BCID).
 
 ``CNT_MASKED`` counts crossings in which at least one enabled layer was masked, crossings without a BCID included.
 
@@ -226,20 +226,32 @@ Strip writes
 
 In each cycle, each layer l may present one group: ``strip_valid[l]``, the group number ``strip_group[7l+6:7l]``, four charges ``strip_charge[24l+23:24l]`` (strip 4g+i in bits 24l+6i+5..24l+6i) and the crossing's BCID ``strip_bcid[12l+11:12l]``. A strip sampled at the port at edge W is written into the SRAM at edge T = W + 2, and its written bit is set at the same edge.
 
-A strip is accepted only inside its crossing's arrival window. For a write edge T, let S be the most recent crossing whose read edge R0 lies before T, and C the most recent crossing whose clear edge lies at or before T. A strip with BCID b is accepted when b < 3564 and both (b - S) mod 3564 and (b - C) mod 3564 lie between 1 and 4. No strip is written before the clear edge of the first crossing after a core reset, because C is undefined until then. A strip written at that edge is accepted when it lies in the window. A strip that is not accepted is dropped and counted in ``CNT_STRIP_DROP``, one count for each layer's group.
+A strip is accepted only inside its crossing's arrival window. For a write edge T, let S be the local BCID of the most recent fetch slot whose read edge R0 lies before T, and C that of the most recent fetch slot whose clear edge lies at or before T. A strip with BCID b is accepted when b < 3564 and both (b - S) mod 3564 and (b - C) mod 3564 lie between 1 and 4. No strip is written before the clear edge of the first fetch slot after a core reset, because C is undefined until then. A strip written at that edge is accepted when it lies in the window. A strip that is not accepted is dropped and counted in ``CNT_STRIP_DROP``, one count for each layer's group.
 
 When crossings follow each other every three cycles, this window means that the strips of crossing X must reach the port between edges E0 and E9 of crossing X.
+
+Local BCID
+----------
+
+The buffer slots are managed by a local BCID, not by each crossing's vote, so that a crossing with a wrong BCID or none cannot clear the wrong slot or move the arrival window. Every crossing that enters the pipeline, whether or not a layer passes, advances the local BCID by one (3563 is followed by 0). Each crossing is checked against the advanced value L at E10:
+
+- After a core reset the local BCID is unlocked. The first crossing with a BCID locks it, and L becomes that crossing's BCID.
+- A crossing whose BCID equals L matches.
+- A crossing whose BCID differs from L is a mismatch. A mismatch is consistent with the previous mismatch when its BCID equals the previous mismatch's BCID advanced by one for every crossing since, with or without a BCID. A matching crossing ends the run of mismatches, and a mismatch that is not consistent starts a new run.
+- The third consistent mismatch in a row realigns the local BCID: L becomes that crossing's BCID.
+
+Once locked, every crossing has a fetch slot whose BCID is L, including the crossing that locks it and crossings without a BCID. Note that one crossing with a wrong BCID, from a slipped link that happens to be the only passing layer, therefore changes nothing for the crossings around it. A gap in the pad frames (no ``pad_sof``) does not advance the local BCID, so after the gap the crossings mismatch until the third consistent one realigns it.
 
 Fetch
 -----
 
-Every crossing with a BCID has a fetch slot. Its three read edges are R0 = E11, R1 = E12 and R2 = E13, and its clear edge is E14. A crossing follows when its BCID is one more (mod 3564) than that of the previous crossing that had a fetch slot. The first crossing after a core reset does not follow.
+A fetch slot's three read edges are R0 = E11, R1 = E12 and R2 = E13, and its clear edge is E14. A crossing matches when it matches the local BCID. The crossing that locks or realigns the local BCID does not match.
 
 For a crossing X with a tower and good parity, read k of layer l (k = 0, 1, 2) takes group g = 2f + k at address {X[1:0], g[6:0]}. A group above 127 is not read and gives four zero charges. For a crossing without a tower or with a parity error, no read is made.
 
-A word read at edge R is used only when its written bit is set and its tag equals X[9:2]. Otherwise its four charges read as zero. The written bit is taken as it stands after edge R, that is cleared by a clear at R and set by a write at R. A strip write and a read of the same address at the same edge R return the written data, through a bypass after the capture register, because the SRAM does not define that case. A crossing that does not follow reads zero from every word.
+A word read at edge R is used only when its written bit is set and its tag equals X[9:2]. Otherwise its four charges read as zero. The written bit is taken as it stands after edge R, that is cleared by a clear at R and set by a write at R. A strip write and a read of the same address at the same edge R return the written data, through a bypass after the capture register, because the SRAM does not define that case. A crossing that does not match reads zero from every word.
 
-At the clear edge of crossing X, the written bits of slot X[1:0] are cleared in every buffer, whether or not a read took place. When X does not follow, the written bits of all four slots are cleared instead. A write at the clear edge sets its bit, so the write wins.
+At the clear edge of a fetch slot with local BCID L, the written bits of slot L[1:0] are cleared in every buffer, whether or not a read took place. When the slot's crossing locked or realigned the local BCID, the written bits of all four slots are cleared instead. A write at the clear edge sets its bit, so the write wins.
 
 The twelve strips of layer l, strip s = 4k + i from word k, are numbered 0 to 11 and are complete at E15.
 
@@ -320,14 +332,16 @@ Configuration and control
 
 The configuration registers that steer the trigger are triplicated. Each copy takes the core reset through its own synchronizer, and a voter gives the majority of the three copies to the logic. In every cycle each copy is loaded with the voted value, or with the written value on an APB write, so a copy that an upset has changed is restored at the next edge. ``CNT_TMR`` counts the cycles in which the copies of any register disagree. Writing ``TMR_INJECT`` loads the chosen copies with their reset values for one cycle, which is how the voting can be tested from outside. With two copies chosen, the voted value itself returns to the reset value, and the write-back then loads it into the third copy.
 
-APB transfers reach the core domain through a request and acknowledge handshake. An access to a core-domain register or to the band map waits, with ``apb_pready`` low, until the core domain has performed it. Band map accesses by APB are made in cycles in which the pipeline does not read the band map, and the pipeline read always has priority.
+APB transfers reach the core domain through a four-phase handshake. The APB slave loads the request word (direction, address and write data) and then raises the request. The core domain, on seeing the synchronized request high, takes the request word, performs the access, loads the acknowledge word (read data and error) and raises the acknowledge. The APB slave, on seeing the synchronized acknowledge high, takes the acknowledge word, completes the transfer with ``apb_pready`` and lowers the request, and the core domain then lowers the acknowledge. The APB slave raises a new request only while the synchronized acknowledge is low. Both words are held from the edge that raises their request or acknowledge until that signal has fallen again, so each is at least two cycles of the receiving clock older than the synchronized signal that qualifies it. An access to a core-domain register or to the band map waits, with ``apb_pready`` low, until the core domain has performed it. Band map accesses by APB are made in cycles in which the pipeline does not read the band map, and the pipeline read always has priority.
 
 Resets
 ======
 
-A core reset alone clears the pipeline, the counters, the written bits and the configuration (to reset values), and holds ``cand_valid`` low. Pad words and strips sampled during the reset are ignored. The SRAM contents are kept, but every charge buffer word reads as zero until it is written again, because its written bit is cleared. The APB domain keeps running. It sets ``STATUS.CORE_RESET_SEEN`` and holds every transfer to the core domain or the band map, with ``apb_pready`` low, until the core reset has ended. A transfer that was in progress when the core reset was asserted is made again after it ends.
+A core reset alone clears the pipeline, the counters, the written bits, the local BCID and the configuration (to reset values), and holds ``cand_valid`` low. Pad words and strips sampled during the reset are ignored. The SRAM contents are kept, but every charge buffer word reads as zero until it is written again, because its written bit is cleared. The core side of the handshake is cleared with the rest of the core domain, so its acknowledge falls.
 
-An APB reset alone returns the APB slave to idle and clears ``STATUS``. While it is asserted, no transfer is accepted. The core keeps running with its configuration. A transfer that was in progress when the APB reset was asserted is abandoned, and a write of that transfer may or may not have taken effect.
+The APB domain keeps running. It takes the core domain's synchronized reset, not the ``rst_n`` pin, through a reset synchronizer of its own, which asserts with the core reset and releases two ``apb_clk`` edges after it ends. A core reset from any cause, ``rst_n`` or an upset in the core's reset synchronizer, is therefore seen in the APB domain, however short it is. While it is asserted, the request is held low, ``STATUS.CORE_RESET_SEEN`` is set and ``STATUS.CORE_IN_RESET`` reads 1, and every transfer to the core domain or the band map waits with ``apb_pready`` low. After it ends, and once the synchronized acknowledge is low, the request is raised again. A transfer that was in progress when the core reset was asserted is therefore made once after the reset ends, whether or not the core had performed it before the reset, and completes only then. A transfer that had completed before the reset is not made again. Note that a band map ``HIGH`` write made again after a core reset writes the staging register's reset value as the low half, so you must reload that entry, as you must reload the configuration after any core reset.
+
+An APB reset alone returns the APB slave to idle, lowers the request and clears ``STATUS``. While it is asserted, no transfer is accepted. The core keeps running with its configuration, finishes an access that it has taken, and raises and then lowers its acknowledge. A transfer that was in progress when the APB reset was asserted is abandoned, and a write of that transfer may or may not have taken effect. The first transfer after the APB reset waits until the synchronized acknowledge is low.
 
 Size
 ====
