@@ -18,7 +18,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn gplace place cts route final gds views signoff ci-flow check-flow check-floorplan check-floorplan-place check-floorplan-selftest picture clean FORCE
+.PHONY: synth floorplan pdn gplace place cts route final gds views signoff ci-flow check-flow check-floorplan check-floorplan-place check-floorplan-selftest check-flow-selftest check-flow-final picture clean FORCE
 
 # Revision
 FIT_QUALITY_base := 0
@@ -175,7 +175,7 @@ $(VIEWS)/ananas_trg.%.sdc: constraints/ananas_trg.%.sdc $(VIEWS)/ananas_trg.typ.
 # Sign-off of the final layout, then the project's own sign-off scripts as make targets
 SIGNOFF_OUT ?= build/signoff/ananas_trg-$(VARIANT)
 SIGNOFF_ARGS ?=
-SIGNOFF_SCRIPTS ?= check-floorplan-place $(if $(wildcard tools/checks.mk),scan-sim reset-x)
+SIGNOFF_SCRIPTS ?= check-floorplan-place check-flow-final $(if $(wildcard tools/checks.mk),scan-sim reset-x)
 signoff: $(BUILD)/final/ananas_trg.gds $(BUILD)/final/ananas_trg.v $(BUILD)/synth/ananas_trg.v views
 	$(MAKE) picture PICTURE_STAGE=final
 	status=0; \
@@ -199,6 +199,10 @@ check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) VARIANT=$(VARIANT) \
 		$(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 
+# Check the routed design's constraints, crossings and grid
+check-flow-final: final
+	$(MAKE) check-flow CHECK_STAGE=final
+
 # Hold the placed design to the utilization and the other floorplan targets
 check-floorplan-place: place
 	$(MAKE) check-floorplan CHECK_STAGE=place
@@ -218,6 +222,21 @@ check-floorplan-selftest:
 		fi; \
 		grep "^FAIL $$item:" $$log || { echo "selftest: $$case did not fail on '$$item'"; exit 1; }; \
 	done; echo "selftest: every bad case was caught"
+
+# The flow check must fail on each bad constraint case, added to the functional constraints
+check-flow-selftest: $(CHECK_DEF)
+	@mkdir -p $(BUILD)
+	@for case in tests/cases/crossing_*.sdc; do \
+		item=$$(sed -n 's/^# expect: //p' $$case); \
+		name=$(BUILD)/selftest_$$(basename $$case .sdc); \
+		cat constraints/ananas_trg.func.sdc $$case > $$name.sdc; \
+		echo "selftest: $$case must fail on '$$item'"; \
+		if CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=func CHECK_SDC=$$name.sdc \
+			$(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/check_flow.tcl > $$name.log 2>&1; then \
+			echo "selftest: $$case passed the check"; exit 1; \
+		fi; \
+		grep "^FAIL $$item:" $$name.log | cut -c 1-200 || { echo "selftest: $$case did not fail on '$$item'"; exit 1; }; \
+	done; echo "selftest: every bad constraint case was caught"
 
 # Picture of a placed stage
 PICTURE_STAGE ?= place

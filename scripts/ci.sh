@@ -67,6 +67,7 @@ step signoff_early signoff_partial "$out/signoff_early" signoff/ananas_trg.toml 
 # Hold the placed design to the floorplan and scan targets, and show the check can fail
 step floorplan make check-floorplan VARIANT=$variant CHECK_STAGE=gplace
 step floorplan_selftest make check-floorplan-selftest VARIANT=$variant
+step flow_selftest make check-flow-selftest VARIANT=$variant THREADS=$threads
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
