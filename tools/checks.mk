@@ -82,3 +82,37 @@ reset-x:
 	@test -f $(SIM_NETLIST) || [ $(CHECK_KIND) = rtl ] || { echo "FAIL reset-x: no netlist at $(SIM_NETLIST)"; exit 1; }
 	@printf '%s\n' $(CHECKS_MODELS) $(CHECK_RESET_SOURCES) tb/reset_x_tb.sv > $(CHECK_RUN)/reset_x.f
 	$(call checks_simulate,$(CHECK_RUN)/reset_x.f,reset_x_tb,$(CHECK_RESET_OPTIONS) -GFitQuality=$(CHECK_FIT_QUALITY),$(CHECK_RUN)/reset_x.log,reset-x,RESET X PASS)
+
+# Core reset upsets at RTL, forced on the core's synchronized reset
+UPSET_RUN = $(CHECKS_DIR)/reset-upset
+UPSET_SOURCES = $(CHECKS_MODELS) $(shell sed -e 's/\#.*//' $(CHECKS_RTL_LIST)) tb/reset_upset_tb.sv
+
+.PHONY: reset-upset reset-upset-verilator
+reset-upset reset-upset-verilator: SHELL := /bin/bash
+
+reset-upset:
+	@mkdir -p $(UPSET_RUN)
+	@echo "reset-upset: the RTL in $(CHECKS_RTL_LIST) in Poppy, seed $(CHECKS_SEED), run in $(UPSET_RUN)"
+	@printf '%s\n' $(UPSET_SOURCES) > $(UPSET_RUN)/reset_upset.f
+	@start=$$SECONDS; \
+	$(call checks_poppy,$(UPSET_RUN)/reset_upset.f,reset_upset_tb) +seed=$(CHECKS_SEED) > $(UPSET_RUN)/reset_upset.log 2>&1; \
+	status=$$?; grep -v 'warning:\|skipped after' $(UPSET_RUN)/reset_upset.log; \
+	echo "reset-upset: simulated in $$((SECONDS - start)) s"; \
+	awk -v status=$$status '/^(ERROR|FATAL)|FAIL/ {bad++} /^RESET UPSET PASS$$/ {passed = 1} \
+		END {if (status != 0 || bad || !passed) {print "FAIL reset-upset: exit " status ", " bad + 0 " error lines"; exit 1} \
+		print "PASS reset-upset"}' $(UPSET_RUN)/reset_upset.log
+
+# The same bench in Verilator, which also takes the force
+reset-upset-verilator:
+	@mkdir -p $(UPSET_RUN)/verilator
+	@echo "reset-upset-verilator: the RTL in $(CHECKS_RTL_LIST) in Verilator, seed $(CHECKS_SEED), run in $(UPSET_RUN)/verilator"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		-Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique --top-module reset_upset_tb \
+		-j $(CHECKS_THREADS) --Mdir $(UPSET_RUN)/verilator/obj -o bench $(UPSET_SOURCES) \
+		> $(UPSET_RUN)/verilator/build.log 2>&1 \
+		|| { grep -m 10 '%Error' $(UPSET_RUN)/verilator/build.log; echo "FAIL reset-upset-verilator: build"; exit 1; }
+	@$(UPSET_RUN)/verilator/obj/bench +seed=$(CHECKS_SEED) > $(UPSET_RUN)/verilator/reset_upset.log 2>&1; \
+	status=$$?; grep -v 'skipped after' $(UPSET_RUN)/verilator/reset_upset.log; \
+	awk -v status=$$status '/^(ERROR|FATAL)|FAIL|%Error|%Fatal/ {bad++} /^RESET UPSET PASS$$/ {passed = 1} \
+		END {if (status != 0 || bad || !passed) {print "FAIL reset-upset-verilator: exit " status ", " bad + 0 " error lines"; exit 1} \
+		print "PASS reset-upset-verilator"}' $(UPSET_RUN)/verilator/reset_upset.log
