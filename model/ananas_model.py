@@ -316,7 +316,9 @@ class Crossing:
     tower: int = None
     word: int = None
     parity_ok: bool = True
-    follows: bool = False
+    local_bcid: int = None
+    matches: bool = False
+    aligns: bool = False
     strips: list = field(default_factory=lambda: [[0] * 12 for _ in range(LAYERS)])
     used: list = field(default_factory=lambda: [[False] * 3 for _ in range(LAYERS)])
     peaks: list = field(default_factory=lambda: [0] * LAYERS)
@@ -331,7 +333,7 @@ class Crossing:
 
     @property
     def has_slot(self):
-        return self.bcid is not None
+        return self.local_bcid is not None
 
     @property
     def reads(self):
@@ -372,6 +374,11 @@ class Model:
         # core reset clears the written bits, the SRAM keeps its contents
         self.written = [[False] * 512 for _ in range(LAYERS)]
         self.memory = [[None] * 512 for _ in range(LAYERS)]
+
+        # core reset leaves the local BCID unlocked
+        self.local_bcid = None
+        self.mismatch_bcid = None
+        self.mismatch_run = 0
 
     # APB side
 
@@ -477,6 +484,33 @@ class Model:
             self.count(ADDR_CNT_PARITY)
             self.parity_addr = crossing.tower
 
+    # Local BCID
+
+    def local_bcid_check(self, crossing):
+        if self.local_bcid is not None:
+            self.local_bcid = (self.local_bcid + 1) % BCID_COUNT
+        if self.mismatch_run:
+            self.mismatch_bcid = (self.mismatch_bcid + 1) % BCID_COUNT
+
+        # a crossing without a BCID neither matches nor breaks the run
+        if crossing.bcid is None:
+            pass
+        elif self.local_bcid is None:
+            self.local_bcid = crossing.bcid
+            crossing.aligns = True
+        elif crossing.bcid == self.local_bcid:
+            crossing.matches = True
+            self.mismatch_run = 0
+        else:
+            consistent = self.mismatch_run and crossing.bcid == self.mismatch_bcid
+            self.mismatch_run = self.mismatch_run + 1 if consistent else 1
+            self.mismatch_bcid = crossing.bcid
+            if self.mismatch_run == 3:
+                self.local_bcid = crossing.bcid
+                self.mismatch_run = 0
+                crossing.aligns = True
+        crossing.local_bcid = self.local_bcid
+
     # Centroids, fit, window and quality
 
     def back_end(self, crossing):
@@ -531,8 +565,8 @@ class Model:
         latest_clear = bisect_right(slot_e0, edge - CLEAR_EDGE) - 1
         if latest_clear < 0:
             return False, "no clear yet"
-        since_read = (bcid - slot_crossings[latest_read].bcid) % BCID_COUNT
-        since_clear = (bcid - slot_crossings[latest_clear].bcid) % BCID_COUNT
+        since_read = (bcid - slot_crossings[latest_read].local_bcid) % BCID_COUNT
+        since_clear = (bcid - slot_crossings[latest_clear].local_bcid) % BCID_COUNT
         if not 1 <= since_read <= 4:
             return False, "read window"
         if not 1 <= since_clear <= 4:
@@ -542,7 +576,7 @@ class Model:
     def buffer_edge(self, edge, events, pending, slot_e0, slot_crossings):
         for kind, crossing, index in events.get(edge, ()):
             if kind == "clear":
-                slots = [crossing.bcid & 3] if crossing.follows else range(4)
+                slots = range(4) if crossing.aligns else [crossing.local_bcid & 3]
                 for layer in range(LAYERS):
                     for slot in slots:
                         for group in range(128):
@@ -565,11 +599,11 @@ class Model:
             first = band_fields(crossing.word)["first"]
             for layer in range(LAYERS):
                 group = 2 * first[layer] + index
-                if group > 127 or not crossing.follows:
+                if group > 127 or not crossing.matches:
                     continue
-                address = (crossing.bcid & 3) << 7 | group
+                address = (crossing.local_bcid & 3) << 7 | group
                 content = self.memory[layer][address]
-                if not self.written[layer][address] or content[0] != (crossing.bcid >> 2) & 0xFF:
+                if not self.written[layer][address] or content[0] != (crossing.local_bcid >> 2) & 0xFF:
                     continue
                 crossing.used[layer][index] = True
                 crossing.strips[layer][4 * index:4 * index + 4] = unpack_charges(content[1])
@@ -588,7 +622,6 @@ class Model:
         word_index = None
         words = []
         valids = []
-        previous_slot = None
 
         for edge in range(len(cycles) + drain):
             self.buffer_edge(edge, events, pending, slot_e0, slot_crossings)
@@ -624,12 +657,10 @@ class Model:
             crossing = Crossing(edge, frames, frame_valid)
             crossings.append(crossing)
             self.front_end(crossing)
+            self.local_bcid_check(crossing)
             if not crossing.has_slot:
                 continue
 
-            crossing.follows = (previous_slot is not None
-                                and crossing.bcid == (previous_slot.bcid + 1) % BCID_COUNT)
-            previous_slot = crossing
             slot_crossings.append(crossing)
             slot_e0.append(edge)
             if crossing.reads:

@@ -286,6 +286,16 @@ class Case:
             raise ValueError(f"{self.name}: crossing at edge {e0} uses {sum(crossing.valid)} layers, expected {layers}")
         return crossing
 
+    def expect_strips(self, e0, strips):
+        crossing = self.outcome_at(e0)
+        first = am.band_fields(crossing.word)["first"]
+        for layer in range(am.LAYERS):
+            own = []
+            for group in range(2 * first[layer], 2 * first[layer] + 3):
+                own += strips.get(layer, {}).get(group, [0, 0, 0, 0]) if group < 128 else [0, 0, 0, 0]
+            if crossing.strips[layer] != own:
+                raise ValueError(f"{self.name}: crossing at edge {e0} reads strips other than its own in layer {layer}")
+
     def write(self, folder):
         folder.mkdir(parents=True, exist_ok=True)
         stim = [f"{am.pack_cycle(cycle):0171X}" for cycle in self.cycles]
@@ -348,16 +358,16 @@ def case_masking():
         ({"crc_error": {3: 0xFF}}, "candidate"),
         ({"valid_words": {3: 0b000}}, "candidate"),
         ({"crc_error": {layer: 0x42 for layer in range(8)}}, "none"),
-        ({}, "few_layers"),
-        ({}, None),
-        ({}, None),
-        ({}, None),
+        ({}, "candidate"),
+        ({}, "candidate"),
+        ({}, "candidate"),
+        ({}, "candidate"),
         ({}, "candidate"),
         ({"valid_words": {layer: 0b101 for layer in (0, 1, 2, 4, 5, 6, 7)}}, "none"),
-        ({}, "few_layers"),
-        ({}, None),
-        ({}, None),
-        ({}, None),
+        ({}, "candidate"),
+        ({}, "candidate"),
+        ({}, "candidate"),
+        ({}, "candidate"),
         ({}, "candidate"),
         ({"header": {4: 0x0, 5: 0xF}}, "none"),
         ({"crc_error": {0: 0x04}, "valid_words": {3: 0b000}}, "none"),
@@ -391,12 +401,12 @@ def case_bcid_vote():
     bcid = warm_up(case, 3530)
     checks = []
 
-    def add(options, outcome, count=1, absolute=None, **track):
+    def add(options, outcome, count=1, absolute=None, layers=None, **track):
         nonlocal bcid
         for _ in range(count):
             layer_bcid = {layer: wrap(bcid + shift) for layer, shift in options.items()}
             layer_bcid.update(absolute or {})
-            checks.append((track_crossing(case, bcid, layer_bcid=layer_bcid, **track), outcome))
+            checks.append((track_crossing(case, bcid, layer_bcid=layer_bcid, **track), outcome, layers))
             bcid += 1
 
     def add_idle(options):
@@ -425,21 +435,15 @@ def case_bcid_vote():
     add({}, "candidate", absolute={6: 4095})
     add({}, "candidate", 2)
 
-    # tie won by the wrong-looking half on the lowest layer, so the next crossings do not follow
+    # tie won by the wrong-looking half on the lowest layer, a single mismatch
     add({0: 7, 2: 7, 4: 7, 6: 7}, "none")
-    add({}, "few_layers")
-    add({}, None, 3)
-    add({}, "candidate", 3)
+    add({}, "candidate", 7)
     add({0: 5, 1: 5, 2: 5, 3: 5}, "none")
-    add({}, "few_layers")
-    add({}, None, 3)
-    add({}, "candidate", 3)
+    add({}, "candidate", 7)
 
     # no passing layer at all
     add_idle({layer: 4095 for layer in range(8)})
-    add({}, "few_layers")
-    add({}, None, 3)
-    add({}, "candidate", 3)
+    add({}, "candidate", 7)
     add_idle({2: 3564, 6: 3600})
     add({}, "candidate", 3)
 
@@ -448,11 +452,46 @@ def case_bcid_vote():
         for layer in case.rng.sample(range(8), case.rng.choice((0, 1, 1, 2, 4))):
             options[layer] = case.rng.choice((-1, 1, 2, 1000))
         add(options, None)
+
+    # a slipped link as the only passing layer, one ahead
+    add({}, "candidate", 2)
+    case.crossing(wrap(bcid), layer_bcid={5: wrap(bcid + 1)},
+                  crc_error={layer: 0x01 for layer in range(8) if layer != 5})
+    bcid += 1
+    add({}, "candidate", 3)
+
+    # every layer seven ahead in one crossing with a track
+    add({layer: 7 for layer in range(8)}, "few_layers")
+    add({}, "candidate", 3)
+
+    # every layer five ahead from here on, realigned at the third crossing
+    # The fourth crossing after the realigning one is the first whose strips all fall inside the windows,
+    # because S and C keep the old local BCID until the realigning crossing's R0 and clear edges.
+    bcid += 5
+    add({}, "few_layers", 5)
+    add({}, None)
+    add({}, "candidate", 4, layers=8)
+
+    # three mismatches that disagree, then a run of two cut short by a third BCID
+    for shift in (3, 10, 20):
+        add_idle({layer: shift for layer in range(8)})
+    add({}, "candidate", 3)
+    for shift in (3, 3, 9, 9):
+        add_idle({layer: shift for layer in range(8)})
+    add({}, "candidate", 3)
+
+    # three behind from here on, with a crossing without a BCID inside the run
+    bcid -= 3
+    add({}, "few_layers")
+    add_idle({layer: 4095 for layer in range(8)})
+    add({}, "few_layers", 4)
+    add({}, None)
+    add({}, "candidate", 4, layers=8)
     warm_up(case, bcid, 2)
     case.finish()
-    for e0, outcome in checks:
+    for e0, outcome, layers in checks:
         if outcome is not None:
-            case.expect(e0, outcome)
+            case.expect(e0, outcome, layers)
     return case
 
 
@@ -533,6 +572,19 @@ def case_stale():
 
     # a strip group with a BCID out of range
     case.put_strip(case.start + 5, 3, 17, [9, 9, 9, 9], 3600)
+
+    # pad frames that fail in every layer for 40 crossings while the strips keep coming
+    silent = {layer: 0 for layer in range(am.LAYERS)}
+    for _ in range(40):
+        pads, strips = flat(10, 3, rng.uniform(160.5, 170.5))
+        case.crossing(bcid, pads, strips, valid_words=silent)
+        bcid += 1
+    resumed = []
+    for x in (162.5, 167.5, 164.5):
+        pads, strips = flat(10, 3, x)
+        resumed.append((case.crossing(bcid, pads, strips), strips))
+        checks.append((resumed[-1][0], "candidate", 8))
+        bcid += 1
     idle(1124)
 
     pads, strips = flat(10, 3, 165.5, layers=(0, 5, 7))
@@ -543,24 +595,28 @@ def case_stale():
     bcid += 1
     idle(1130)
 
-    # strips for L+4 written at the clear edge of L, then a gap to a crossing of the same slot and tag
+    # strips for L+4 written at the clear edge of L, then the frames stop and return 1,025 crossings ahead
     pads, strips = flat(14, 4, 228.5)
     last = case.crossing(bcid, pads, strips)
     checks.append((last, "candidate", 8))
-    bcid += 1
     stale_strips = flat(14, 4, 229.5, width=2)[1]
     for layer in stale_strips:
         for group, charges in stale_strips[layer].items():
-            case.put_strip(last + 12, layer, group, charges, wrap(bcid + 3))
-    gap = wrap(bcid + 3) + 1023
-    case.crossing(gap)
+            case.put_strip(last + 12, layer, group, charges, wrap(bcid + 4))
+    case.idle_cycles(12)
+
+    # the third crossing realigns and clears all four slots before the fourth reads the slot and tag of L+4
+    bcid = wrap(bcid + 1025)
+    for _ in range(3):
+        case.crossing(bcid)
+        bcid += 1
     pads, strips = flat(14, 4, 229.5, layers=(1, 4, 6), width=2)
     forced = {(layer, group): 9 for layer in strips for group in strips[layer]}
-    checks.append((case.crossing(gap + 1, pads, strips, forced=forced), "few_layers", 3))
-    bcid = gap + 2
+    checks.append((case.crossing(bcid, pads, strips, forced=forced), "few_layers", 3))
+    bcid += 1
     idle(2170)
 
-    # a second gap, then written at 3100 and fetched at 28 after the orbit wrap
+    # a jump to 3090, realigned at 3092, then written at 3100 and fetched at 28 after the orbit wrap
     bcid = 3090
     pads, strips = flat(12, 1, 196.5)
     checks.append((case.crossing(bcid, pads, strips), "few_layers", 0))
@@ -583,6 +639,8 @@ def case_stale():
     case.finish()
     for e0, outcome, layers in checks:
         case.expect(e0, outcome, layers)
+    for e0, strips in resumed:
+        case.expect_strips(e0, strips)
     return case
 
 
@@ -620,12 +678,13 @@ def case_bypass():
         checks.append((bypass_crossing(layers=(1, 3, 5, 6)), "candidate", 8))
         checks.append((bypass_crossing(), "candidate", 8))
 
-    # after a BCID gap the next crossing can only be served by the bypass
+    # after a realignment the next crossing can only be served by the bypass
     for jump in (40, 700):
         track_crossing(case, bcid)
         bcid += jump
-        case.crossing(wrap(bcid))
-        bcid += 1
+        for _ in range(3):
+            case.crossing(wrap(bcid))
+            bcid += 1
         checks.append((bypass_crossing(), "candidate", 8))
         for _ in range(3):
             track_crossing(case, bcid)
@@ -670,7 +729,7 @@ def case_parity():
         track_crossing(case, bcid)
         bcid += 1
 
-    # a bad word still has its fetch slot, so the next crossing follows
+    # the crossing after a bad word keeps its candidate
     for tower in bad_high[:1] + bad_low[:1]:
         checks.append((track_crossing(case, bcid, tower >> 3, tower & 7), "parity"))
         last_bad = tower

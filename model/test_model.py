@@ -136,6 +136,56 @@ check("port line width", value.bit_length() <= 681, True)
 check("port line sof bit", value >> 680, 1)
 check("port line round trip", am.unpack_cycle(value), cycle)
 
+# Local BCID: lock, match, mismatch runs and realignment
+def local_states(bcids):
+    cycles = []
+    for bcid in bcids:
+        if bcid is None:
+            cycles += frame_cycles(idle_frames(0), valid=0)
+        else:
+            cycles += frame_cycles(idle_frames(bcid))
+    result = am.simulate([], cycles)
+    return [(crossing.local_bcid, crossing.matches, crossing.aligns) for crossing in result.crossings]
+
+
+LOCKS = (False, True)
+MATCHES = (True, False)
+MISSES = (False, False)
+check("crossing without a BCID before the lock has no slot",
+      local_states([None, 300, 301]), [(None, *MISSES), (300, *LOCKS), (301, *MATCHES)])
+check("next crossing matches the lock",
+      local_states([300, 301, 302]), [(300, *LOCKS), (301, *MATCHES), (302, *MATCHES)])
+check("local BCID wraps from 3563 to 0",
+      local_states([3562, 3563, 0, 1]), [(3562, *LOCKS), (3563, *MATCHES), (0, *MATCHES), (1, *MATCHES)])
+check("single mismatch changes nothing around it",
+      local_states([300, 301, 350, 303]), [(300, *LOCKS), (301, *MATCHES), (302, *MISSES), (303, *MATCHES)])
+check("third consistent mismatch realigns",
+      local_states([300, 301, 500, 501, 502, 503]),
+      [(300, *LOCKS), (301, *MATCHES), (302, *MISSES), (303, *MISSES), (502, *LOCKS), (503, *MATCHES)])
+check("consistent run realigns across the orbit wrap",
+      local_states([300, 301, 3562, 3563, 0, 1]),
+      [(300, *LOCKS), (301, *MATCHES), (302, *MISSES), (303, *MISSES), (0, *LOCKS), (1, *MATCHES)])
+check("inconsistent mismatches do not realign",
+      local_states([300, 301, 500, 510, 520, 305]),
+      [(300, *LOCKS), (301, *MATCHES), (302, *MISSES), (303, *MISSES), (304, *MISSES), (305, *MATCHES)])
+check("inconsistent mismatch starts a run of one",
+      local_states([300, 301, 500, 501, 600, 601, 306, 307, 700, 701, 702]),
+      [(300, *LOCKS), (301, *MATCHES), (302, *MISSES), (303, *MISSES), (304, *MISSES), (305, *MISSES),
+       (306, *MATCHES), (307, *MATCHES), (308, *MISSES), (309, *MISSES), (702, *LOCKS)])
+check("match ends the run",
+      local_states([300, 301, 500, 501, 304, 503, 504, 505]),
+      [(300, *LOCKS), (301, *MATCHES), (302, *MISSES), (303, *MISSES), (304, *MATCHES), (305, *MISSES),
+       (306, *MISSES), (505, *LOCKS)])
+check("crossing without a BCID advances the local BCID",
+      local_states([300, None, None, 303]), [(300, *LOCKS), (301, *MISSES), (302, *MISSES), (303, *MATCHES)])
+check("crossing without a BCID keeps the run",
+      local_states([300, 301, 500, None, 502, 503, 504]),
+      [(300, *LOCKS), (301, *MATCHES), (302, *MISSES), (303, *MISSES), (304, *MISSES), (503, *LOCKS),
+       (504, *MATCHES)])
+check("gap between mismatches counts every crossing",
+      local_states([300, 301, 500, None, 501, 502]),
+      [(300, *LOCKS), (301, *MATCHES), (302, *MISSES), (303, *MISSES), (304, *MISSES), (305, *MISSES)])
+
 # Small end-to-end runs through the charge buffers
 eta, column = 12, 2
 first = 2 * eta
@@ -147,7 +197,10 @@ config = [(0x800 + 8 * am.tower_id(eta, column), am.band_word(0x11, 0x22, [first
 def run_crossings(bcids, tracked, strip_offset=0, strip_bcid_shift=0):
     cycles = []
     for bcid in bcids:
-        cycles += frame_cycles(idle_frames(bcid, pads if bcid in tracked else None))
+        if bcid is None:
+            cycles += frame_cycles(idle_frames(0), valid=0)
+        else:
+            cycles += frame_cycles(idle_frames(bcid, pads if bcid in tracked else None))
     cycles += [am.PortCycle() for _ in range(12)]
     for bcid in tracked:
         e0 = 3 * bcids.index(bcid) + 2
@@ -173,12 +226,18 @@ result = run_crossings(list(range(200, 210)), [206], strip_offset=-1)
 check("strip before E0 is dropped", result.registers[am.ADDR_CNT_STRIP_DROP], 8)
 result = run_crossings(list(range(200, 210)), [202])
 check("strips before the first clear are dropped", result.registers[am.ADDR_CNT_STRIP_DROP], 8)
-result = run_crossings([200, 201, 202, 203, 204, 210, 211, 212, 213], [212])
-check("strips before the gap crossing's clear are dropped", result.registers[am.ADDR_CNT_STRIP_DROP], 8)
-result = run_crossings([200, 201, 202, 203, 204, 210, 211, 212, 213], [212], strip_offset=7)
-check("strips after the gap crossing's clear are used", len(result.candidates), 1)
+result = run_crossings([200, 201, 202, 203, 204, 210, 211, 212, 213, 214], [213], strip_offset=7)
+check("next strips before the realigning clear are dropped", result.registers[am.ADDR_CNT_STRIP_DROP], 8)
+result = run_crossings([200, 201, 202, 203, 204, 210, 211, 212, 213, 214], [213], strip_offset=9)
+check("next strips at the realigning clear are used", len(result.candidates), 1)
 result = run_crossings([200, 201, 202, 203, 204, 210, 211, 212, 213], [210])
-check("crossing after a BCID gap reads zero", result.registers[am.ADDR_CNT_FEW_LAYERS], 1)
+check("mismatching crossing reads zero", result.registers[am.ADDR_CNT_FEW_LAYERS], 1)
+result = run_crossings([200, 201, 202, 203, 204, 210, 211, 212, 213], [212])
+check("realigning crossing reads zero", result.registers[am.ADDR_CNT_FEW_LAYERS], 1)
+result = run_crossings([200, 201, 202, 203, 204, 250, 206, 207, 208], [206])
+check("crossing after a single mismatch keeps its strips", len(result.candidates), 1)
+result = run_crossings([200, 201, 202, 203, 204, None, None, None, None, None, 210, 211], [210])
+check("strips follow the local BCID through crossings without a BCID", len(result.candidates), 1)
 
 print(f"{results['passed']} passed, {results['failed']} failed")
 sys.exit(1 if results["failed"] else 0)
