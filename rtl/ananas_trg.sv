@@ -60,11 +60,11 @@ module ananas_trg #(
   logic [7:0]  quality_max;
 
   // APB handshake
-  logic        req_toggle;
+  logic        req_level;
   logic        req_write;
   logic [11:0] req_addr;
   logic [31:0] req_wdata;
-  logic        ack_toggle;
+  logic        ack_level;
   logic [31:0] ack_rdata;
   logic        ack_error;
 
@@ -113,6 +113,7 @@ module ananas_trg #(
   end
 
   // BCID vote
+  logic        frame_e2;
   logic        valid_e2;
   logic [11:0] bcid_e2;
   logic [7:0]  mask_e2;
@@ -126,6 +127,7 @@ module ananas_trg #(
     .bcid_e1      (bcid_e1),
     .done_e1      (done_e1[0]),
     .layer_enable (layer_enable),
+    .frame_e2     (frame_e2),
     .valid_e2     (valid_e2),
     .bcid_e2      (bcid_e2),
     .mask_e2      (mask_e2),
@@ -217,6 +219,7 @@ module ananas_trg #(
   fetch_ctrl u_fetch (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .frame_e2       (frame_e2),
     .valid_e6       (valid_e6),
     .bcid_e6        (bcid_e6),
     .found_e6       (found_e6),
@@ -420,7 +423,7 @@ module ananas_trg #(
     .apb_clk     (apb_clk),
     .scan_en     (scan_en),
     .apb_rst_n   (apb_rst_n),
-    .rst_n       (rst_n),
+    .core_rst_n  (core_rst_n),
     .test_mode   (test_mode),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
@@ -430,11 +433,11 @@ module ananas_trg #(
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
-    .req_toggle  (req_toggle),
+    .req_level   (req_level),
     .req_write   (req_write),
     .req_addr    (req_addr),
     .req_wdata   (req_wdata),
-    .ack_toggle  (ack_toggle),
+    .ack_level   (ack_level),
     .ack_rdata   (ack_rdata),
     .ack_error   (ack_error)
   );
@@ -448,12 +451,11 @@ module ananas_trg #(
     .rst_n_raw        (rst_n),
     .test_mode        (test_mode),
     .rst_n            (core_rst_n),
-    .apb_rst_n        (apb_rst_n),
-    .req_toggle       (req_toggle),
+    .req_level        (req_level),
     .req_write        (req_write),
     .req_addr         (req_addr),
     .req_wdata        (req_wdata),
-    .ack_toggle       (ack_toggle),
+    .ack_level        (ack_level),
     .ack_rdata        (ack_rdata),
     .ack_error        (ack_error),
     .bm_req           (bm_req),

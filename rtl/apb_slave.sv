@@ -5,7 +5,7 @@ module apb_slave #(
 ) (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
-  input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
 
@@ -20,11 +20,11 @@ module apb_slave #(
   output logic        apb_pslverr,
 
   // Handshake with the core domain
-  output logic        req_toggle,
+  output logic        req_level,
   output logic        req_write,
   output logic [11:0] req_addr,
   output logic [31:0] req_wdata,
-  input  logic        ack_toggle,
+  input  logic        ack_level,
   input  logic [31:0] ack_rdata,
   input  logic        ack_error
 );
@@ -32,14 +32,13 @@ module apb_slave #(
   localparam logic [31:0] ID_VALUE = 32'h4154_5200 | 32'(FIT_QUALITY);
 
   logic        bus_rst_n;
-  logic        core_rst_n;
-  logic        handshake_rst_n;
+  logic        core_apb_rst_n;
+  logic        request_rst_n;
   logic        ack_sync;
   logic        access;
   logic        local_access;
   logic        core_start;
   logic        core_busy;
-  logic        issued;
   logic        issue;
   logic        core_done;
   logic        core_in_reset;
@@ -51,7 +50,7 @@ module apb_slave #(
   logic        rdata_clk;
   logic [9:0]  req_word;
 
-  // Synchronize both resets into the APB domain
+  // Synchronize the APB reset
   reset_sync u_bus_reset (
     .clk       (apb_clk),
     .rst_in_n  (apb_rst_n),
@@ -59,34 +58,33 @@ module apb_slave #(
     .rst_out_n (bus_rst_n)
   );
 
+  // Take the core domain's own reset into this domain
+  // It asserts with every core reset, also one from an upset in the core's synchronizer, and releases
+  // two edges after it ends.
   reset_sync u_core_reset (
     .clk       (apb_clk),
-    .rst_in_n  (rst_n),
+    .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .rst_out_n (core_apb_rst_n)
   );
 
-  // Clear the handshake when either domain is reset, so that no stale toggle survives on one side
-  reset_sync u_handshake_reset (
-    .clk       (apb_clk),
-    .rst_in_n  (apb_rst_n & rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (handshake_rst_n)
-  );
+  assign request_rst_n = bus_rst_n & core_apb_rst_n;
 
+  // Synchronize the acknowledge
+  // Only a core reset clears it, so that after an APB reset it still shows an access that the core
+  // is finishing.
   sync_2ff u_ack_sync (
     .clk   (apb_clk),
-    .rst_n (handshake_rst_n),
-    .d     (ack_toggle),
+    .rst_n (core_apb_rst_n),
+    .d     (ack_level),
     .q     (ack_sync)
   );
 
-  // Resample the synchronized core reset as a level, because it falls without a clock. Its synchronizer
-  // stretches a short reset pulse to at least one APB cycle, so that every core reset is seen.
+  // Resample the core reset as a level, because it asserts without a clock
   sync_2ff u_core_status (
     .clk   (apb_clk),
     .rst_n (bus_rst_n),
-    .d     (~core_rst_n),
+    .d     (~core_apb_rst_n),
     .q     (core_in_reset)
   );
 
@@ -116,22 +114,16 @@ module apb_slave #(
     end
   end
 
-  // Send the request, and send it again once a core reset has cleared the handshake. Waiting for the
-  // status bit to fall keeps the request until both the handshake and the request word are out of reset.
-  assign issue = (core_start | core_busy) & ~issued & ~core_in_reset;
-  assign core_done = core_busy & issued & (req_toggle == ack_sync);
+  // Raise the request once the acknowledge of the last one has fallen, and lower it on the answer
+  // A core reset holds the request low, and the transfer is requested again after it.
+  assign issue = (core_start | core_busy) & ~req_level & ~ack_sync;
+  assign core_done = core_busy & req_level & ack_sync;
 
-  always_ff @(posedge apb_clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
-      issued     <= 1'b0;
-      req_toggle <= 1'b0;
+  always_ff @(posedge apb_clk or negedge request_rst_n) begin
+    if (!request_rst_n) begin
+      req_level <= 1'b0;
     end else begin
-      if (issue) begin
-        issued <= 1'b1;
-      end else if (core_done) begin
-        issued <= 1'b0;
-      end
-      req_toggle <= req_toggle ^ issue;
+      req_level <= issue | (req_level & ~core_done);
     end
   end
 
@@ -145,8 +137,8 @@ module apb_slave #(
 
   // Clear the request word with the core reset only, so that an APB reset never changes it while
   // the core side may still be taking it
-  always_ff @(posedge request_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge request_clk or negedge core_apb_rst_n) begin
+    if (!core_apb_rst_n) begin
       req_write <= 1'b0;
       req_word  <= '0;
       req_wdata <= '0;

@@ -9,6 +9,7 @@ module bcid_vote (
   input  logic [95:0] bcid_e1,
   input  logic        done_e1,
   input  logic [7:0]  layer_enable,
+  output logic        frame_e2,
   output logic        valid_e2,
   output logic [11:0] bcid_e2,
   output logic [7:0]  mask_e2,
@@ -98,11 +99,13 @@ module bcid_vote (
   // Register the vote
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_e2     <= 1'b0;
       valid_e2     <= 1'b0;
       masked_event <= 1'b0;
       bcid_e2      <= '0;
       mask_e2      <= '0;
     end else begin
+      frame_e2     <= done_e1;
       valid_e2     <= done_e1 & |pass_e1;
       masked_event <= done_e1 & |(layer_enable & ~mask_next);
       if (done_e1) begin

@@ -7,15 +7,14 @@ module cfg_regs #(
   input  logic        rst_n_raw,
   input  logic        test_mode,
   input  logic        rst_n,
-  input  logic        apb_rst_n,
   input  logic        scan_en,
 
   // Handshake with the APB domain
-  input  logic        req_toggle,
+  input  logic        req_level,
   input  logic        req_write,
   input  logic [11:0] req_addr,
   input  logic [31:0] req_wdata,
-  output logic        ack_toggle,
+  output logic        ack_level,
   output logic [31:0] ack_rdata,
   output logic        ack_error,
 
@@ -81,17 +80,13 @@ module cfg_regs #(
   localparam int COUNTERS   = 8;
 
   typedef enum logic [1:0] {
-    STARTUP,
     IDLE,
     EXECUTE,
     BAND_MAP
   } state_t;
 
   logic [2:0]           copy_rst_n;
-  logic                 handshake_rst_n;
   logic                 req_sync;
-  logic                 req_seen;
-  logic                 live;
   logic                 accept;
   logic                 done;
   state_t               state;
@@ -147,39 +142,24 @@ module cfg_regs #(
     .rst_out_n (copy_rst_n[2])
   );
 
-  // Clear the handshake when either domain is reset
-  reset_sync u_handshake_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n_raw & apb_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (handshake_rst_n)
-  );
-
-  // Request toggle
+  // Synchronize the request
   sync_2ff u_request_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
-    .d     (req_toggle),
+    .rst_n (rst_n),
+    .d     (req_level),
     .q     (req_sync)
   );
 
-  assign accept = (state == IDLE) && (req_sync != req_seen);
+  assign accept = (state == IDLE) & req_sync & ~ack_level;
 
-  // Acknowledge only a request that no APB reset has abandoned. The access itself runs on under the
-  // core reset alone, so that the band map port never sees its request drop before the acknowledge.
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
-      req_seen   <= 1'b0;
-      live       <= 1'b0;
-      ack_toggle <= 1'b0;
+  // Raise the acknowledge when the access is done, and lower it once the request has fallen
+  // Raise it only while the request is still seen high. An access that an APB reset abandoned can finish
+  // several cycles after the request fell, and a late acknowledge could then complete the next transfer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_level <= 1'b0;
     end else begin
-      req_seen <= req_seen ^ accept;
-      if (accept) begin
-        live <= 1'b1;
-      end else if (done) begin
-        live <= 1'b0;
-      end
-      ack_toggle <= ack_toggle ^ (done & live);
+      ack_level <= (done | ack_level) & req_sync;
     end
   end
 
@@ -209,16 +189,12 @@ module cfg_regs #(
   assign band_operation = band_access & ~(cmd_write & ~band_high);
   assign write_strobe = (state == EXECUTE) & cmd_write;
 
-  // Access sequence. It leaves reset through a state of its own, so that no request is taken while
-  // the handshake is out of reset and this sequence is not.
+  // Access sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= STARTUP;
+      state <= IDLE;
     end else begin
       case (state)
-        STARTUP: begin
-          state <= IDLE;
-        end
         IDLE: begin
           if (accept) begin
             state <= EXECUTE;
@@ -235,6 +211,9 @@ module cfg_regs #(
           if (bm_ack) begin
             state <= IDLE;
           end
+        end
+        default: begin
+          state <= IDLE;
         end
       endcase
     end
