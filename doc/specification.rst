@@ -332,7 +332,7 @@ Configuration and control
 
 The configuration registers that steer the trigger are triplicated. Each copy takes the core reset through its own synchronizer, and a voter gives the majority of the three copies to the logic. In every cycle each copy is loaded with the voted value, or with the written value on an APB write, so a copy that an upset has changed is restored at the next edge. ``CNT_TMR`` counts the cycles in which the copies of any register disagree. Writing ``TMR_INJECT`` loads the chosen copies with their reset values for one cycle, which is how the voting can be tested from outside. With two copies chosen, the voted value itself returns to the reset value, and the write-back then loads it into the third copy.
 
-APB transfers reach the core domain through a four-phase handshake. The APB slave loads the request word (direction, address and write data) and then raises the request. The core domain, on seeing the synchronized request high, takes the request word, performs the access, loads the acknowledge word (read data and error) and raises the acknowledge. The APB slave, on seeing the synchronized acknowledge high, takes the acknowledge word, completes the transfer with ``apb_pready`` and lowers the request, and the core domain then lowers the acknowledge. The APB slave raises a new request only while the synchronized acknowledge is low. Both words are held from the edge that raises their request or acknowledge until that signal has fallen again, so each is at least two cycles of the receiving clock older than the synchronized signal that qualifies it. An access to a core-domain register or to the band map waits, with ``apb_pready`` low, until the core domain has performed it. Band map accesses by APB are made in cycles in which the pipeline does not read the band map, and the pipeline read always has priority.
+APB transfers reach the core domain through a four-phase handshake. The APB slave loads the request word (direction, address and write data) and then raises the request. The core domain, on seeing the synchronized request high, takes the request word, performs the access, loads the acknowledge word (read data and error) and raises the acknowledge. The APB slave, on seeing the synchronized acknowledge high, takes the acknowledge word, completes the transfer with ``apb_pready`` and lowers the request, and the core domain then lowers the acknowledge, which it also keeps low while it sees the request low. The APB slave raises a new request only while the synchronized acknowledge is low. Both words are held from the edge that raises their request or acknowledge until that signal has fallen again, so each is at least two cycles of the receiving clock older than the synchronized signal that qualifies it. An access to a core-domain register or to the band map waits, with ``apb_pready`` low, until the core domain has performed it. Band map accesses by APB are made in cycles in which the pipeline does not read the band map, and the pipeline read always has priority.
 
 Resets
 ======
@@ -341,7 +341,7 @@ A core reset alone clears the pipeline, the counters, the written bits, the loca
 
 The APB domain keeps running. It takes the core domain's synchronized reset, not the ``rst_n`` pin, through a reset synchronizer of its own, which asserts with the core reset and releases two ``apb_clk`` edges after it ends. A core reset from any cause, ``rst_n`` or an upset in the core's reset synchronizer, is therefore seen in the APB domain, however short it is. While it is asserted, the request is held low, ``STATUS.CORE_RESET_SEEN`` is set and ``STATUS.CORE_IN_RESET`` reads 1, and every transfer to the core domain or the band map waits with ``apb_pready`` low. After it ends, and once the synchronized acknowledge is low, the request is raised again. A transfer that was in progress when the core reset was asserted is therefore made once after the reset ends, whether or not the core had performed it before the reset, and completes only then. A transfer that had completed before the reset is not made again. Note that a band map ``HIGH`` write made again after a core reset writes the staging register's reset value as the low half, so you must reload that entry, as you must reload the configuration after any core reset.
 
-An APB reset alone returns the APB slave to idle, lowers the request and clears ``STATUS``. While it is asserted, no transfer is accepted. The core keeps running with its configuration, finishes an access that it has taken, and raises and then lowers its acknowledge. A transfer that was in progress when the APB reset was asserted is abandoned, and a write of that transfer may or may not have taken effect. The first transfer after the APB reset waits until the synchronized acknowledge is low.
+An APB reset alone returns the APB slave to idle, lowers the request and clears ``STATUS``. While it is asserted, no transfer is accepted. The core keeps running with its configuration and finishes an access that it has taken, but raises its acknowledge only while it still sees the request. An acknowledge that arrived late would otherwise answer the first transfer after the APB reset with the abandoned transfer's data. A transfer that was in progress when the APB reset was asserted is abandoned, and a write of that transfer may or may not have taken effect. The first transfer after the APB reset waits until the synchronized acknowledge is low.
 
 Size
 ====
