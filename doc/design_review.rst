@@ -2,7 +2,7 @@
 Ananas-TRG design review
 ==========================
 
-The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. Each finding below is a case that failed, with the fix that was made to the plan and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
+The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. A second review of the plan, after the base revision was signed off, added DR-9 to DR-11, each of which was then run on the design as it stood. Each finding below is a case that failed, with the fix that was made and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ The architecture plan was reviewed before any design work, against the requireme
      - An upset in the core reset synchronizer pulses the synchronized reset for one cycle. All three copies of every configuration register return to their reset values together, the voters agree, and nothing tells the host.
      - medium
      - Each copy takes the core reset through its own synchronizer, so an upset clears one copy, which is outvoted and restored by the write-back. A sticky status bit records every core reset.
-     - ``+test=tmr`` (``TMR_INJECT`` clears one copy for one cycle, as such an upset does, because the bench cannot reach a synchronizer inside the design), ``+test=resets``
+     - ``+test=tmr`` (``TMR_INJECT`` clears one copy for one cycle, as such an upset does), ``+test=resets``, and ``make reset-upset``, which forces the synchronized core reset low for one cycle
    * - DR-4
      - One upset changes entry 0x63's first group for layer 5 from 20 to 21, and every candidate from that tower misses its hits until the map is reloaded. A core reset during an APB band map write clears the SRAM's pin registers asynchronously inside the macro's setup window.
      - medium
@@ -53,3 +53,18 @@ The architecture plan was reviewed before any design work, against the requireme
      - medium
      - A crossing whose BCID does not follow the previous fetched crossing reads zero from every word and clears all four slots at its clear edge.
      - ``+test=stale``
+   * - DR-9
+     - The plan makes the two clocks asynchronous clock groups and also bounds each crossing by a maximum delay. Clock groups take precedence, so no crossing is timed. A late data bit of an APB write can then be taken wrongly by all three copies of a register, which the voter cannot see, while timing sign-off stays clean.
+     - high
+     - The constraints declare no clock groups. Each direction is bounded by a maximum delay of one core period, less than the two receiving cycles that the synchronizer of the qualifying signal takes, and only hold is false between the clocks. The flow check finds every crossing in the netlist and fails unless such a path times it. On the design as it stood it listed 44 crossings into the core and 34 out of it, all timed, so the constraints did not change.
+     - ``make check-flow`` (CI on the placed design, ``make signoff`` on the routed one), ``make check-flow-selftest``, which adds clock groups and must fail
+   * - DR-10
+     - In crossing 100 only layer 5 passes, and its link is one crossing ahead, so the vote gives 101. The design as it stood took 101 as a crossing that does not follow, cleared all four slots at its clear edge and made the real crossings 101 and 102 read zero, so their tracks were lost. When every layer failed for a while, no slot was cleared and no strip was accepted, and the two crossings after the gap read zero again. No stale word was used in either case.
+     - high
+     - A local BCID, advanced by every crossing, locked by the first crossing with a BCID after reset and realigned only by the third consistent mismatch in a row, manages the slot clears and the arrival window. A crossing whose BCID differs from it reads zero, and one wrong crossing changes nothing around it.
+     - ``+test=bcid_vote``, ``+test=stale``, ``+test=masking`` (each fails on the RTL of commit aec7ee0)
+   * - DR-11
+     - The plan names a handshake crossing without a rule for a reset of one side. In the design as it stood both resets cleared both sides of the handshake, so ``rst_n`` alone was safe, but an upset in the core's own reset synchronizer reset the core's access sequence and not the handshake. A transfer in progress then waited for ever with ``apb_pready`` low, and ``STATUS.CORE_RESET_SEEN`` missed the reset.
+     - medium
+     - A four-phase handshake with level request and acknowledge. The APB side takes the core's synchronized reset through a reset synchronizer of its own, holds the request low while it is asserted and requests a pending transfer again once it has ended and the acknowledge is low. The core raises its acknowledge only while it sees the request.
+     - ``+test=resets`` (``rst_n`` alone during and after transfers), ``make reset-upset`` (fails on the RTL of commit aec7ee0 with a hung transfer and a missed status bit)

@@ -339,7 +339,7 @@ Resets
 
 A core reset alone clears the pipeline, the counters, the written bits, the local BCID and the configuration (to reset values), and holds ``cand_valid`` low. Pad words and strips sampled during the reset are ignored. The SRAM contents are kept, but every charge buffer word reads as zero until it is written again, because its written bit is cleared. The core side of the handshake is cleared with the rest of the core domain, so its acknowledge falls.
 
-The APB domain keeps running. It takes the core domain's synchronized reset, not the ``rst_n`` pin, through a reset synchronizer of its own, which asserts with the core reset and releases two ``apb_clk`` edges after it ends. A core reset from any cause, ``rst_n`` or an upset in the core's reset synchronizer, is therefore seen in the APB domain, however short it is. While it is asserted, the request is held low, ``STATUS.CORE_RESET_SEEN`` is set and ``STATUS.CORE_IN_RESET`` reads 1, and every transfer to the core domain or the band map waits with ``apb_pready`` low. After it ends, and once the synchronized acknowledge is low, the request is raised again. A transfer that was in progress when the core reset was asserted is therefore made once after the reset ends, whether or not the core had performed it before the reset, and completes only then. A transfer that had completed before the reset is not made again. Note that a band map ``HIGH`` write made again after a core reset writes the staging register's reset value as the low half, so you must reload that entry, as you must reload the configuration after any core reset.
+The APB domain keeps running. It takes the core domain's synchronized reset, not the ``rst_n`` pin, through a reset synchronizer of its own, which asserts with the core reset and releases two ``apb_clk`` edges after it ends. A core reset from any cause, ``rst_n`` or an upset in the core's reset synchronizer, is therefore seen in the APB domain, however short it is. Note that such an upset resets everything that the core reset clears except the configuration, because each copy of the triplicated registers takes ``rst_n`` through a synchronizer of its own. While it is asserted, the request is held low, ``STATUS.CORE_RESET_SEEN`` is set and ``STATUS.CORE_IN_RESET`` reads 1, and every transfer to the core domain or the band map waits with ``apb_pready`` low. After it ends, and once the synchronized acknowledge is low, the request is raised again. A transfer that was in progress (``apb_pready`` not yet high) when the core reset was asserted is therefore made once after the reset ends, whether or not the core had performed it before the reset, and completes only then. A transfer that had completed before the reset is not made again. Note that a band map ``HIGH`` write made again after a core reset writes the staging register's reset value as the low half, with parity computed over it and not inverted, because ``CONTROL`` is cleared too, so you must reload that entry, as you must reload the configuration after any core reset.
 
 An APB reset alone returns the APB slave to idle, lowers the request and clears ``STATUS``. While it is asserted, no transfer is accepted. The core keeps running with its configuration and finishes an access that it has taken, but raises its acknowledge only while it still sees the request. An acknowledge that arrived late would otherwise answer the first transfer after the APB reset with the abandoned transfer's data. A transfer that was in progress when the APB reset was asserted is abandoned, and a write of that transfer may or may not have taken effect. The first transfer after the APB reset waits until the synchronized acknowledge is low.
 

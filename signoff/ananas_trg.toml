@@ -49,20 +49,20 @@ extra_rules = false
 # Clock domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.req_toggle", "u_cfg.ack_toggle"]
-reason = "the request and acknowledge toggles of the APB handshake, each into a two-stage synchronizer in the other domain"
+from = ["u_apb.req_level", "u_cfg.ack_level"]
+reason = "the request and acknowledge levels of the four-phase APB handshake, each into a two-stage synchronizer in the other domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.req_write", "u_apb.req_word", "u_apb.req_wdata"]
 to = ["u_cfg.cmd_write", "u_cfg.cmd_word", "u_cfg.cmd_wdata"]
-reason = "the request words are held from the request toggle until the acknowledge, and the core domain takes them only after the synchronized request"
+reason = "the request words are loaded at the edge that raises the request and held until it has fallen, and the core domain takes them only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.ack_error", "u_cfg.ack_rdata"]
 to = ["u_apb.apb_pslverr", "u_apb.apb_prdata"]
-reason = "the acknowledge words are held from the acknowledge toggle until the next request, and the APB domain takes them only after the synchronized acknowledge"
+reason = "the acknowledge words are loaded at the edge that raises the acknowledge and held while it is high, and the APB domain takes them only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
@@ -71,8 +71,14 @@ modes = ["func"]
 reason = "the raw resets are asserted without a clock and reach only the reset synchronizers of each domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core domain's synchronized reset reaches the APB domain only through a reset synchronizer of its own, which asserts with it and releases two APB edges after it, so that the APB side sees every core reset"
+
+[[crossing]]
 scheme = "other"
-from = ["rst_n", "apb_rst_n"]
+from = ["rst_n", "apb_rst_n", "core_rst_n"]
 modes = ["shift"]
 reason = "in scan shift test_mode takes the resets past the synchronizers, and the tester changes them only while the clocks are stopped"
 
