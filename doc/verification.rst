@@ -24,9 +24,9 @@ Testbench
    * - ``masking``
      - CRC, header and valid errors, crossings without a BCID, a disabled layer
    * - ``bcid_vote``
-     - a one-crossing slip of layer 0, four-against-four ties, BCIDs of 3564 and above (DR-2)
+     - a one-crossing slip of layer 0, four-against-four ties, BCIDs of 3564 and above (DR-2); a lone passing layer one crossing ahead, one crossing with a wrong BCID on every layer, a lasting jump that realigns the local BCID at its third crossing, and mismatches that do not agree with each other and realign nothing (DR-10)
    * - ``stale``
-     - words written 1,024 and 492 crossings before their fetch, unwritten words after reset, a write at the clear edge, late and early strips, a gap in the crossings (DR-1, DR-8)
+     - words written 1,024 and 492 crossings before their fetch, unwritten words after reset, a write at the clear edge, late and early strips, a gap in the frames that realigns the local BCID (DR-1, DR-8), and 40 crossings in which every layer fails while the strips go on (DR-10)
    * - ``bypass``
      - a strip written at the edge that reads its word
    * - ``parity``
@@ -40,9 +40,21 @@ Testbench
    * - ``tmr``
      - one configuration copy cleared in mid-traffic, three times: configuration and candidates unchanged, ``CNT_TMR`` counts each (DR-3)
    * - ``resets``
-     - each reset alone in mid-traffic, a core reset during a band map write (DR-4), overlapping resets, and an access in the first accepted cycle after each reset
+     - each reset alone in mid-traffic, a core reset during a band map write (DR-4), overlapping resets, and an access in the first accepted cycle after each reset; after an odd number of transfers, a write started during a core reset, a core reset with the bus idle that must repeat no write, and a read started during a core reset (DR-11)
 
 The bench runs in Verilator, as sign-off builds it (``make sim-verilator-all``), and in the simulator that ``tools/README.rst`` names.
+
+The bench keeps its own model of the charge buffers and the local BCID, written from the specification apart from the reference model. With the cases of commit dfbafc0, the runs ``masking``, ``bcid_vote``, ``stale``, ``bypass``, ``random_1``, ``random_2`` and ``apb`` fail on the RTL of commit aec7ee0, whose crossings after a wrong or missing BCID read zero, and all twelve pass on the RTL of commit bb9a60e.
+
+Reset upsets
+============
+
+``tb/reset_upset_tb.sv`` (``make reset-upset``, in CI) reaches inside the design, which the sign-off bench must not. It forces the core's synchronized reset ``core_rst_n`` low for one core cycle, as an upset of the core's reset synchronizer would, with the bus idle after an odd number of transfers and at every cycle of a register write, a band map ``HIGH`` write and a read. It checks that no transfer hangs or is repeated, that an interrupted transfer is made once after the reset, that ``STATUS.CORE_RESET_SEEN`` is set, and that later transfers work (DR-11). On the RTL of commit aec7ee0 it fails with 53 error lines: the status bit is never set, four transfers hang, and interrupted writes and reads give wrong values. It passes on commit bb9a60e for seeds 1 to 5, with 39 of 41 upsets during a transfer.
+
+Clock-domain crossings
+======================
+
+``scripts/check_flow.tcl`` finds every register input that a register of the other clock reaches through logic, and fails unless a maximum-delay path of at most one receiving period times it with positive slack (DR-9). ``make check-flow-selftest`` adds asynchronous clock groups to the functional constraints and must see it fail. Sign-off's ``crossings`` check judges the synchronizer structures, and its ``slack`` check the delays with extracted parasitics.
 
 Sign-off's function checks
 ==========================

@@ -54,6 +54,9 @@ step model_cases python3 model/gen_cases.py --check
 step signoff_function signoff_partial "$out/signoff_function" signoff/ananas_trg.toml \
     -D variant=$variant --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff_function"
 
+# Upset the core's reset synchronizer during and between APB transfers
+step reset_upset make reset-upset CHECKS_DIR="$out/checks"
+
 # Build through global placement, with the flow's own checks
 step flow make ci-flow VARIANT=$variant THREADS=$threads
 

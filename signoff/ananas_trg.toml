@@ -72,13 +72,13 @@ reason = "the raw resets are asserted without a clock and reach only the reset s
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n"]
+from = ["u_core_reset.sync"]
 modes = ["func"]
-reason = "the core domain's synchronized reset reaches the APB domain only through a reset synchronizer of its own, which asserts with it and releases two APB edges after it, so that the APB side sees every core reset"
+reason = "the core domain's synchronized reset (core_rst_n, from the second stage of its synchronizer) reaches the APB domain only through a reset synchronizer of its own, which asserts with it and releases two APB edges after it, so that the APB side sees every core reset"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "apb_rst_n", "core_rst_n"]
+from = ["rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "in scan shift test_mode takes the resets past the synchronizers, and the tester changes them only while the clocks are stopped"
 
