@@ -505,11 +505,13 @@ def case_stale():
     tower_d = am.tower_id(6, 0)
     for tower, eta in ((tower_a, 10), (tower_b, 12), (tower_c, 14), (tower_d, 6)):
         case.set_band(tower, [2 * eta] * 8)
+    tower_e = am.tower_id(4, 2)
+    case.set_band(tower_e, [0] * 8)
 
-    def flat(eta, column, x, layers=range(am.LAYERS), width=3):
+    def flat(eta, column, x, layers=range(am.LAYERS), width=3, amplitude=None):
         strips = {}
         for layer in layers:
-            add_strips(strips, layer, case.cluster(x, width))
+            add_strips(strips, layer, case.cluster(x, width, amplitude))
         return tower_pads(eta, column), strips
 
     def idle(until):
@@ -533,6 +535,17 @@ def case_stale():
     for _ in range(5):
         checks.append((case.crossing(bcid, tower_pads(6, 0)), "few_layers", 0))
         bcid += 1
+
+    # group 0 of slots 0 and 3, written at 96 and 99 and fetched 1,024 crossings later, while the strip
+    # port idles at group 0 in between
+    idle(96)
+    pads, strips = flat(4, 2, 2.5, amplitude=60)
+    checks.append((case.crossing(bcid, pads, strips), "candidate", 8))
+    bcid += 1
+    idle(99)
+    pads, strips = flat(4, 2, 2.5, amplitude=60)
+    checks.append((case.crossing(bcid, pads, strips), "candidate", 8))
+    bcid += 1
     idle(100)
 
     # written at 100 and 101, fetched 1,024 crossings later
@@ -584,6 +597,11 @@ def case_stale():
         pads, strips = flat(10, 3, x)
         resumed.append((case.crossing(bcid, pads, strips), strips))
         checks.append((resumed[-1][0], "candidate", 8))
+        bcid += 1
+    for until in (1120, 1123):
+        idle(until)
+        pads, strips = flat(4, 2, 7.5, amplitude=30)
+        checks.append((case.crossing(bcid, pads, strips), "candidate", 8))
         bcid += 1
     idle(1124)
 
