@@ -40,7 +40,7 @@ Testbench
    * - ``tmr``
      - one configuration copy cleared in mid-traffic, three times: configuration and candidates unchanged, ``CNT_TMR`` counts each (DR-3)
    * - ``resets``
-     - each reset alone in mid-traffic, a core reset during a band map write (DR-4), overlapping resets, and an access in the first accepted cycle after each reset; after an odd number of transfers, a write started during a core reset, a core reset with the bus idle that must repeat no write, and a read started during a core reset (DR-11)
+     - each reset alone in mid-traffic, a core reset during a band map write (DR-4), overlapping resets, and an access in the first accepted cycle after each reset; after an odd number of transfers, a write started during a core reset, a core reset with the bus idle that must repeat no write, and a read started during a core reset (DR-11); an APB reset alone at 31 points after the setup phase of a band map write, a band map read and a register write, of widths that cover no, one or two ``apb_clk`` edges, with and without crossings reading the band map, each followed by a read at the first accepted edge that must return its own register and not the abandoned transfer's answer
 
 The bench runs in Verilator, as sign-off builds it (``make sim-verilator-all``), and in the simulator that ``tools/README.rst`` names.
 
