@@ -345,4 +345,4 @@ Where requests meet
    * - The first cycle after a core reset
      - a pad word 0 or a strip sampled at edge 3 (counting the first edge after ``rst_n`` rises as 1) is accepted, although no strip is accepted until the first fetch slot has passed its clear edge; an APB transfer to the core domain started in that cycle waits until the APB domain sees the core reset end, two ``apb_clk`` edges after the core's own reset releases
    * - The first cycle after an APB reset
-     - a transfer whose setup phase is sampled at edge 3 of ``apb_clk`` is accepted
+     - a transfer whose setup phase is sampled at edge 3 of ``apb_clk`` is accepted; a read of ``STATUS`` in that transfer returns zero even while the core is in reset, because ``STATUS`` takes the core reset through a two-stage synchronizer that the APB reset clears, and the next transfer shows it
