@@ -6,7 +6,7 @@ Ananas-TRG is the segment trigger of one chamber region of a muon endcap sector.
 
 The block is one flat level, ``ananas_trg``, on IHP SG13G2 with nine of the PDK's SRAMs. It runs on a 120.24 MHz core clock, three cycles for each 40.08 MHz bunch crossing, and answers every crossing a fixed 32 cycles after its last pad word. Two revisions are built from one tree: ``base``, whose fit-quality field is zero, and ``final``, which adds the fit-quality word and its cut. The revisions have the same outline, pins and latency.
 
-Ports and registers are listed in the interface description (Ananas-TRG interface). This document defines what the block computes and when, bit for bit, so that a model and a testbench can be written from it. The RTL was frozen at commit f418ec8, and from then on a change to it needs a reason from a report, a review finding or a failing test.
+Ports and registers are listed in the interface description (Ananas-TRG interface). This document defines what the block computes and when, bit for bit, so that a model and a testbench can be written from it. The RTL was frozen at commit f418ec8, and from then on a change to it needs a reason from a report, a review finding or a failing test. It changed once since then, at commit bb9a60e, for the review findings DR-10 and DR-11.
 
 Clocks, resets and modes
 ========================
@@ -432,7 +432,7 @@ The grid uses Metal1 rails, Metal5 straps running east and west, and TopMetal1 s
 Clock trees
 -----------
 
-``core_clk`` enters at the middle of the south edge and drives about 11,200 registers and the nine SRAMs. Its tree gives each channel of the buffer array and the band map a branch of their own, so that the SRAM clock pins and their capture registers share the branch's delay. The SRAM clock pins hang on a buffer of their own that is fed from the branch about 0.3 ns ahead of the capture registers, because the 2P macro's read takes 6.56 ns of the 8.316 ns period at the slow corner. Leaves hold at most eight sinks, which is the PDK's fanout limit, and skew is bounded at 0.15 ns inside each branch so that the tree builder does not spend it on timing. ``apb_clk`` has a small tree of its own for its 91 registers.
+``core_clk`` enters at the middle of the south edge and drives about 11,200 registers and the nine SRAMs. Its tree gives each channel of the buffer array and the band map a branch of their own, so that the SRAM clock pins and their capture registers share the branch's delay. The SRAM clock pins hang on a buffer of their own that is fed from the branch about 0.3 ns ahead of the capture registers, because the 2P macro's read takes 6.56 ns of the 8.316 ns period at the slow corner. Leaves hold at most eight sinks, which is the PDK's fanout limit, and skew is bounded at 0.15 ns inside each branch so that the tree builder does not spend it on timing. ``apb_clk`` has a small tree of its own for its 88 registers.
 
 .. list-table::
    :header-rows: 1

@@ -37,9 +37,11 @@ add_clock_buffer clk_band_map $branch_buffer $core_clock_net [expr {([$box xMin]
 detailed_placement
 
 # Build both trees with leaves inside the fanout limit, and bound the skew so that the builder
-# balances the tree instead of spending skew on paths
+# balances the tree instead of spending skew on paths. Copies of the clock gates are not allowed,
+# because with them the builder kept to one family of buffers, and the tree came out 0.5 ns longer
+# with the strip port registers 0.4 ns from the mean arrival (run record r06).
 set_cts_config -sink_clustering_size $clock_cluster_size
-clock_tree_synthesis -max_skew $clock_max_skew
+clock_tree_synthesis -max_skew $clock_max_skew -no_gate_clones
 estimate_parasitics -placement
 
 # Clock each SRAM ahead of its capture registers, for the read path's margin
