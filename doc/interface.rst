@@ -184,7 +184,7 @@ All inputs other than the clocks and resets are sampled at the rising edge of th
 APB transfers
 =============
 
-The slave follows the APB protocol (AMBA APB, version 2.0 with ``PREADY`` and ``PSLVERR``, without ``PPROT`` and ``PSTRB``). Every transfer has at least one wait state, and their number is not fixed: a transfer to a core-domain register or to the band map takes a handshake through both clock domains, about six APB cycles. ``ID`` and ``STATUS`` are answered in the APB domain and are available while the core is in reset.
+The slave follows the APB protocol (AMBA APB, version 2.0 with ``PREADY`` and ``PSLVERR``, without ``PPROT`` and ``PSTRB``). Every transfer has at least one wait state, and their number is not fixed: a transfer to a core-domain register or to the band map takes a handshake through both clock domains, about six APB cycles, and a few more when it follows another such transfer at once, because the previous acknowledge must fall first. ``ID`` and ``STATUS`` are answered in the APB domain and are available while the core is in reset.
 
 An access to an address that is not in the map completes with ``apb_pslverr`` high, and a read of it returns zero. Addresses are decoded in the core domain, so such an access waits during a core reset like any access other than ``ID`` and ``STATUS``. Outside a read's completion ``apb_prdata`` keeps the last data read, and ``apb_pslverr`` is low. A write to a read-only register is ignored without an error, and a read of ``TMR_INJECT`` returns zero.
 

@@ -442,19 +442,19 @@ Clock trees
      - Spread (ns)
      - Port registers from the mean (ns)
    * - ``core_clk``, slow
-     - 1.561
-     - 0.432
-     - 0.139
+     - 1.769
+     - 0.455
+     - 0.108
    * - ``core_clk``, fast
-     - 0.670
-     - 0.249
-     - 0.101
+     - 0.740
+     - 0.175
+     - 0.050
    * - ``apb_clk``, slow
-     - 0.652
-     - 0.027
-     - 0.017
+     - 0.519
+     - 0.024
+     - 0.015
 
-The SRAM clocks lead their capture registers by 0.13 to 0.28 ns at the slow corner (run record r03).
+The SRAM clocks lead their capture registers by 0.18 to 0.31 ns at the slow corner (run record r06, the flow's own figures after the ECO stage). The tree is built without copies of the clock gates, because with them the builder kept to one family of buffers and the tree came out 0.4 ns longer.
 
 Margins
 -------
