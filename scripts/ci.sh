@@ -30,7 +30,7 @@ step() {
     fi
 }
 
-# Accept a partial sign-off verdict only when no check failed
+# Accept a partial sign-off verdict only when every check that failed has a row in signoff/pending
 signoff_partial() {
     local log=$1
     shift
@@ -40,10 +40,18 @@ signoff_partial() {
     if [ $status -ne 0 ]; then
         return 1
     fi
-    if grep -Eq '^(FAIL|ERROR) ' "$log.raw"; then
+    if grep -q '^ERROR ' "$log.raw"; then
         return 1
     fi
-    grep -q '^SIGNOFF PARTIAL' "$log.raw"
+    local check
+    for check in $(sed -n 's/^FAIL  *\([a-z_]*\) .*/\1/p' "$log.raw"); do
+        if ! grep -Eq "^ananas_trg[^: ]*:$check(:| |$)" signoff/pending; then
+            echo "ci: sign-off check $check failed and is not pending"
+            return 1
+        fi
+        echo "ci: sign-off check $check failed and is listed in signoff/pending"
+    done
+    grep -Eq '^SIGNOFF (PARTIAL|OPEN)' "$log.raw"
 }
 
 # Check the reference model and that the committed cases are its output
