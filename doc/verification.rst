@@ -59,7 +59,7 @@ Clock-domain crossings
 Sign-off's function checks
 ==========================
 
-``make ci`` runs sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks on every change. The whole sign-off of commit 9b3cb26 (run record r04) gave:
+``make ci`` runs sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks on every change. The whole sign-off of commit c9a0d9d (run record r06) gave:
 
 .. list-table::
    :header-rows: 1
@@ -69,33 +69,41 @@ Sign-off's function checks
    * - bench
      - 16 of 16 items, latency 32 cycles, 3.0 cycles a candidate
    * - coverage
-     - 100% of lines (997 of 997), 99.7% of branches (306 of 307)
+     - 99.8% of lines (1,013 of 1,015), 99.4% of branches (315 of 317)
    * - mutants
-     - 27 of 30 caught over all modules, 20 of 20 in control logic
+     - 25 of 30 caught over all modules (85% needed), 19 of 20 in control logic
    * - gatesim
      - every run passes on the synthesized and the routed netlist, from three random starts and from all ones
 
-The branch not reached is the test-mode arm of the reset synchronizer's bypass, which the bench never takes because it holds ``test_mode`` low.
+The lines and branch not reached are the default arm of the configuration's access sequence, which no reachable state takes, and the test-mode arm of the reset synchronizer's bypass, which the bench never takes because it holds ``test_mode`` low.
 
 Known weaknesses
 ================
 
-Three mutants survive the run of commit 9b3cb26, and a fourth (the held mask of the BCID vote) survived the run of commit c06c0fa. None of them changes a port in functional mode, as far as reasoning shows, and none was removed by changing the design.
+The mutants that sign-off draws depend on the RTL. In the draw for the RTL of commit bb9a60e, two mutants survived the first run of the function checks on that RTL and were then caught by a better test (commit 70dbe1b), with the design left alone: a write enable of the written bits stuck high and a slot's set stuck high. The ``stale`` case now fetches group 0 of slots 0 and 3 again 1,024 crossings after its write, where the idle strip port points. A read of ``STATUS`` in the first transfer after an APB reset was added for the survivor in the ``STATUS`` synchronizer. It catches that synchronizer without any reset, tried by hand, but not the drawn mutant, in which only the second stage lacks it. Six survive, so the ``mutants`` check fails with 25 of 30 and stands in ``signoff/pending``. No test can catch them, as far as reasoning shows, and no own proof of that was run.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no test catches it
+   * - ``u_fetch.aligned_e10`` inverted
+     - The flag is loaded at E10 and read at E12. Inverted, it is also inverted again in its hold path at E11, and crossings are at least three cycles apart, so the value read is always the right one.
+   * - the second stage of the APB domain's ``STATUS`` synchronizer without its reset
+     - The first stage keeps its reset, and the APB domain leaves reset two ``apb_clk`` edges after ``apb_rst_n`` rises, so the second stage has loaded the cleared first stage before anything reads it.
    * - ``test_mode`` inverted in one configuration copy's reset synchronizer
-     - In functional mode the copy then takes the raw core reset, which releases it two cycles earlier than the others. All three copies hold their reset values at that time, so the voter sees no difference.
-   * - ``mask_e2`` bit 1 lost while the BCID vote holds its mask between crossings
-     - The mask is read by the majority stage only in the cycle after it is loaded, so the held value is never used.
-   * - the APB domain's synchronizer of the core-reset status with its reset held inactive
-     - The APB domain's own reset synchronizer keeps the domain in reset for two APB edges after ``apb_rst_n`` rises, and the synchronizer has then loaded its cleared first stage. Only a pulse of ``apb_rst_n`` between two edges with ``test_mode`` high would show it. The bench checks the related case of a core reset that ends inside an APB reset.
+     - In functional mode the copy then takes the raw core reset, which releases it two cycles before the others. All three copies hold their reset values then, so the voter sees no difference.
+   * - the bypass's zero on a tag mismatch, one bit set
+     - A strip is accepted only inside its arrival window, and a strip written at the edge that reads its word always carries the reading crossing's tag. A crossing that does not match the local BCID reads zero whatever the bypass gives.
    * - the band map read for crossings without a tower
-     - Such a read returns a word that no stage uses, and the only visible effect would be one more cycle of wait for a concurrent APB band map access, which the interface leaves free.
+     - Such a read returns a word that no stage uses, and the only visible effect is one more cycle of wait for a concurrent APB band map access, which the interface leaves free.
+   * - ``go_e16`` of centroid unit 1 without its reset (control logic)
+     - The core reset lasts at least two clock edges while ``test_mode`` is low, and the stage loads the cleared ``go`` at each of them.
+
+A clear of a slot by a crossing that reads nothing (no BCID, or a mismatch) changes no result in any short case. It matters only when the same slot and tag are read 1,024 crossings later with no other clear of that slot in between, which no case reaches.
+
+Reset upsets are emulated by forcing the core's synchronized reset for one whole core cycle. Shorter pulses, and a core reset in the cycle in which the APB side takes a read's data, were not simulated. The second would be a plain hazard of an asynchronous reset of the acknowledge word.
 
 The tag compare of the charge buffers cannot change a result in simulation, because the arrival window and the slot clears already guarantee that a word with its written bit set carries its crossing's tag. It stays, because it is what rejects a word whose tag an upset has changed in the SRAM, which no simulation of the RTL can produce.
 
-The scan shift simulation (``make scan-sim``) and the four-state reset check (``make reset-x``) pass on the routed ``base`` netlist. Not run yet: the ``final`` revision's cases. The bench picks ``tests/cases/final/`` when the ID register reads revision 1, but those cases and a design description that builds the ``final`` top for sign-off do not exist yet.
+The scan shift simulation (``make scan-sim``) and the four-state reset check (``make reset-x``) pass on the routed ``base`` netlist of run r06. Not run yet: the ``final`` revision's cases. The bench picks ``tests/cases/final/`` when the ID register reads revision 1, but those cases and a design description that builds the ``final`` top for sign-off do not exist yet.

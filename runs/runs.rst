@@ -61,3 +61,12 @@ Each row is a run that decided something. Its record is the file named in the fi
      - 399, 1,717 and 665 tracks unchanged; 25, 394 and 202 with r2
      - not routed
      -
+   * - r06_second_review
+     - c9a0d9d
+     - GDS, whole sign-off (FAIL on mutants only, listed as open)
+     - +0.924
+     - 0.0
+     - +0.098
+     - 205 tracks over derated capacity at global route
+     - 0
+     - 1,220,500 cells, 4,818,600 core
