@@ -21,7 +21,7 @@ The specification's limit of 3% a rail is the block's own drop, from those cross
 Clocks and resets
 =================
 
-``clk`` (120.24 MHz) and ``apb_clk`` (40 MHz) are asynchronous to each other. Each has its own tree inside the block, rooted at its pin. The resets ``rst_n`` and ``apb_rst_n`` are asynchronous, active low, and released inside the block through two-stage synchronizers, so you may release them at any time. Hold ``test_mode`` and ``scan_en`` low in functional operation.
+``clk`` (120.24 MHz) and ``apb_clk`` (40 MHz) are asynchronous to each other. Each has its own tree inside the block, rooted at its pin. The resets ``rst_n`` and ``apb_rst_n`` are asynchronous, active low, and released inside the block through two-stage synchronizers, so you may release them at any time. Hold ``test_mode`` and ``scan_en`` low in functional operation. Give ``pad_sof`` for every bunch crossing, also while links are down, because every frame advances the block's local BCID, and a gap in the frames costs a few crossings until it realigns. After any core reset, reload the configuration and check ``STATUS.CORE_RESET_SEEN``, which also records a core reset that an upset in the block caused.
 
 Scan
 ====

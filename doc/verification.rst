@@ -80,7 +80,7 @@ The lines and branch not reached are the default arm of the configuration's acce
 Known weaknesses
 ================
 
-The mutants that sign-off draws depend on the RTL. In the draw for the RTL of commit bb9a60e, two mutants survived the first run of the function checks on that RTL and were then caught by a better test (commit 70dbe1b), with the design left alone: a write enable of the written bits stuck high and a slot's set stuck high. The ``stale`` case now fetches group 0 of slots 0 and 3 again 1,024 crossings after its write, where the idle strip port points. A read of ``STATUS`` in the first transfer after an APB reset was added for the survivor in the ``STATUS`` synchronizer. It catches that synchronizer without any reset, tried by hand, but not the drawn mutant, in which only the second stage lacks it. Six survive, so the ``mutants`` check fails with 25 of 30 and stands in ``signoff/pending``. No test can catch them, as far as reasoning shows, and no own proof of that was run.
+The mutants that sign-off draws depend on the RTL. In the draw for the RTL of commit bb9a60e, two mutants survived the first run of the function checks on that RTL and were then caught by a better test (commit 70dbe1b), with the design left alone: a write enable of the written bits stuck high and a slot's set stuck high. The ``stale`` case now fetches group 0 of slots 0 and 3 again 1,024 crossings after its write, where the idle strip port points. A read of ``STATUS`` in the first transfer after an APB reset was added for the survivor in the ``STATUS`` synchronizer. It catches that synchronizer without any reset, tried by hand, but not the drawn mutant, in which only the second stage lacks it. Six survive, so the ``mutants`` check fails with 25 of 30 and stands in ``signoff/pending``. No test can catch them, as far as reasoning shows. No own proof of that stands in: a bounded proof of the first one against an unmutated copy, with crossings three cycles apart, had not finished after 15 minutes and was stopped.
 
 .. list-table::
    :header-rows: 1
