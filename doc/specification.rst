@@ -240,7 +240,7 @@ The buffer slots are managed by a local BCID, not by each crossing's vote, so th
 - A crossing whose BCID differs from L is a mismatch. A mismatch is consistent with the previous mismatch when its BCID equals the previous mismatch's BCID advanced by one for every crossing since, with or without a BCID. A matching crossing ends the run of mismatches, and a mismatch that is not consistent starts a new run.
 - The third consistent mismatch in a row realigns the local BCID: L becomes that crossing's BCID.
 
-Once locked, every crossing has a fetch slot whose BCID is L, including the crossing that locks it and crossings without a BCID. Note that one crossing with a wrong BCID, from a slipped link that happens to be the only passing layer, therefore changes nothing for the crossings around it. A gap in the pad frames (no ``pad_sof``) does not advance the local BCID, so after the gap the crossings mismatch until the third consistent one realigns it.
+Once locked, every crossing has a fetch slot whose BCID is L, including the crossing that locks it and crossings without a BCID. Note that one crossing with a wrong BCID, from a slipped link that happens to be the only passing layer, therefore changes nothing for the crossings around it. A crossing without a BCID neither matches nor ends a run. A gap in the pad frames (no ``pad_sof``) does not advance the local BCID, so after the gap the crossings mismatch until the third consistent one realigns it. A lasting jump of the BCID costs about six crossings: the three mismatches read zero, and the next three crossings lose most of their strips at the arrival window, which follows the old value until the realigning crossing's read and clear edges have passed.
 
 Fetch
 -----
