@@ -60,17 +60,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=masking",
+      "+test=masking,link_errors",
       "+test=bcid_vote",
       "+test=stale",
       "+test=bypass",
-      "+test=parity",
+      "+test=parity,band_map_wait",
       "+test=fit",
       "+test=random_1",
       "+test=random_2",
       "+test=apb",
       "+test=tmr",
-      "+test=resets"
+      "+test=resets,test_mode"
     ]
   },
   "spec": "doc/specification.rst",
