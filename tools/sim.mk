@@ -6,7 +6,7 @@ SIM_SEED ?= 1
 SIM_RAND_RESET ?= 0
 TEST ?= workload
 PERIOD_NS ?= 8.316
-SIM_TESTS := workload masking bcid_vote stale bypass parity fit random_1 random_2 apb tmr resets
+SIM_TESTS := workload masking,link_errors bcid_vote stale bypass parity,band_map_wait fit random_1 random_2 apb tmr resets,test_mode
 
 # RTL from the integrator's list, or every source in rtl/ until that exists
 SIM_RTL_LIST ?= rtl/files.f
