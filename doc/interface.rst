@@ -39,7 +39,7 @@ All inputs other than the clocks and resets are sampled at the rising edge of th
      -
      - south
      -
-     - APB clock, 40 MHz
+     - APB clock, 40 MHz or slower
    * - ``apb_rst_n``
      - in
      - 1
@@ -184,7 +184,11 @@ All inputs other than the clocks and resets are sampled at the rising edge of th
 APB transfers
 =============
 
-The slave follows the APB protocol (AMBA APB, version 2.0 with ``PREADY`` and ``PSLVERR``, without ``PPROT`` and ``PSTRB``). Every transfer has at least one wait state, and their number is not fixed: a transfer to a core-domain register or to the band map takes a handshake through both clock domains, about six APB cycles, and a few more when it follows another such transfer at once, because the previous acknowledge must fall first. ``ID`` and ``STATUS`` are answered in the APB domain and are available while the core is in reset.
+The slave follows the APB protocol (AMBA APB, version 2.0 with ``PREADY`` and ``PSLVERR``, without ``PPROT`` and ``PSTRB``). Every transfer has at least one wait state. ``ID`` and ``STATUS`` are answered in the APB domain and are available while the core is in reset.
+
+A transfer to a core-domain register or to the band map takes a handshake through both clock domains, so its number of wait states depends on the phase and the ratio of the clocks. Count the first core edge that samples the request high as edge 1. The core raises its acknowledge at edge 4 for a register and at edge 8 for the band map. The pipeline reads the band map only for crossings with a tower, and such a read delays a band map access by one core cycle when it falls in the cycle in which the access would start in the SRAM. A band map access beside crossings without a tower therefore takes exactly as long as with the pipeline idle.
+
+At the functional periods, a band map access that finds the previous acknowledge low has six wait states at every phase of the clocks, with or without a pipeline read in its way. At other ratios, for example with ``apb_clk`` at 30 MHz, that pipeline read can add a wait state. A transfer that follows another core-domain transfer at once waits a few cycles more, because the previous acknowledge must fall first.
 
 An access to an address that is not in the map completes with ``apb_pslverr`` high, and a read of it returns zero. Addresses are decoded in the core domain, so such an access waits during a core reset like any access other than ``ID`` and ``STATUS``. Outside a read's completion ``apb_prdata`` keeps the last data read, and ``apb_pslverr`` is low. A write to a read-only register is ignored without an error, and a read of ``TMR_INJECT`` returns zero.
 
@@ -327,7 +331,7 @@ Where requests meet
    * - A strip write and the clear of its slot at the same edge
      - the written bit is set, so the write wins
    * - An APB band map access and the pipeline's band map read
-     - never at the same edge, the pipeline read goes first and the APB access waits one cycle
+     - never at the same edge, the pipeline read goes first and the APB access waits one core cycle; only crossings with a tower read the band map
    * - An APB band map write and a crossing that reads the same entry
      - a write that has completed (``apb_pready`` high) before E0 of the crossing is seen by it, one that starts after E0 is not, and in between the order is free
    * - An APB configuration write and the pipeline using that register
@@ -342,7 +346,11 @@ Where requests meet
      - the transfer waits with ``apb_pready`` low until the APB domain sees the core reset end, and is then made once, even if the core had performed it before the reset; a transfer that completed before the reset is not made again
    * - An APB reset during traffic
      - the trigger is unaffected, candidates keep their fixed latency
+   * - A reset pulse in test mode while the clock is stopped
+     - the domain is reset at once, ``cand_valid`` falls, and after the clock restarts the block behaves as after any reset of that domain (see the specification's section on resets in test mode)
+   * - Pad words out of place
+     - a ``pad_sof`` in the place of word 1 or 2 abandons the frame, which is no crossing, and a layer one word early or late is judged by the frame checks (see the specification's section on pad frames)
    * - The first cycle after a core reset
-     - a pad word 0 or a strip sampled at edge 3 (counting the first edge after ``rst_n`` rises as 1) is accepted, although no strip is accepted until the first fetch slot has passed its clear edge; an APB transfer to the core domain started in that cycle waits until the APB domain sees the core reset end, two ``apb_clk`` edges after the core's own reset releases
+     - a pad word 0 or a strip sampled at edge 3 (counting the first edge after ``rst_n`` rises as 1, edge 1 in test mode) is accepted, although no strip is accepted until the first fetch slot has passed its clear edge; an APB transfer to the core domain started in that cycle waits until the APB domain sees the core reset end, two ``apb_clk`` edges after the core's own reset releases, or at once in test mode
    * - The first cycle after an APB reset
-     - a transfer whose setup phase is sampled at edge 3 of ``apb_clk`` is accepted; a read of ``STATUS`` in that transfer returns zero even while the core is in reset, because ``STATUS`` takes the core reset through a two-stage synchronizer that the APB reset clears, and the next transfer shows it
+     - a transfer whose setup phase is sampled at edge 3 of ``apb_clk`` (edge 1 in test mode) is accepted; a read of ``STATUS`` in that transfer returns zero even while the core is in reset, because ``STATUS`` takes the core reset through a two-stage synchronizer that the APB reset clears, and the next transfer shows it

@@ -30,9 +30,9 @@ Clocks, resets and modes
      - 40 ns
      - the APB slave
 
-The two clocks are asynchronous. Every signal that crosses between them passes a two-stage synchronizer or is held stable by a handshake whose request and acknowledge are synchronized.
+The two clocks are asynchronous. Every signal that crosses between them passes a two-stage synchronizer or is held stable by a handshake whose request and acknowledge are synchronized. No crossing depends on the ratio of the periods, so ``apb_clk`` may also run slower than 40 MHz.
 
-``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are active low, asserted asynchronously and released through a two-stage reset synchronizer in their own domain. Counting the first rising edge of the clock after the reset input rises as edge 1, the domain leaves reset at edge 2, and inputs sampled at edge 3 and later are accepted. ``test_mode`` bypasses the synchronizers, so that a tester drives the resets directly. The three copies of the configuration registers take the core reset through a synchronizer each.
+``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are active low, asserted asynchronously and released through a two-stage reset synchronizer in their own domain. Counting the first rising edge of the clock after the reset input rises as edge 1, the domain leaves reset at edge 2, and inputs sampled at edge 3 and later are accepted. ``test_mode`` bypasses the synchronizers, so that a tester drives the resets directly (see Resets in test mode). The three copies of the configuration registers take the core reset through a synchronizer each.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +49,10 @@ The two clocks are asynchronous. Every signal that crosses between them passes a
      - 1
      - 1
      - 40 ns on both clock ports
+   * - ``capture``
+     - 0
+     - 1
+     - functional periods or slower, and either clock may stop
 
 Full scan is inserted after synthesis, with eight chains: chains 0 to 6 in the core domain and chain 7 in the APB domain. While ``scan_en`` is high, every clock gate is open and every SRAM's ``MEN`` is held low, so shifting never writes a memory.
 
@@ -160,7 +164,13 @@ Each layer sends a 120-bit frame every crossing as three 40-bit words on ``pad_d
      - word 2, bits 7..0
      - CRC-8
 
-A word sampled with ``pad_sof`` high is word 0 and starts a frame. The next two sampled words are words 1 and 2. A ``pad_sof`` sampled in the place of word 1 or 2 abandons the frame in progress and starts a new one, so crossings enter the pipeline at least three cycles apart.
+A word sampled with ``pad_sof`` high is word 0 and starts a frame. The next two sampled words are words 1 and 2. A ``pad_sof`` sampled in the place of word 1 or 2 abandons the frame in progress and starts a new one, and words sampled without ``pad_sof`` after word 2 are ignored. Crossings therefore enter the pipeline at least three cycles apart, whatever the links send.
+
+A link that loses its word alignment is handled as a link error, with these outcomes:
+
+- An abandoned frame is no crossing. It does not advance the local BCID, has no fetch slot and is not counted in ``CNT_MASKED``.
+- A ``pad_sof`` one word late starts a frame at word 1, which the next ``pad_sof`` abandons, so that crossing is lost.
+- A layer whose words arrive one cycle early or late while ``pad_sof`` keeps its place gives a frame made of words of two crossings. The checks below judge it like any other frame, so the layer is masked unless those words happen to pass every check.
 
 A layer passes when all of the following hold, and is masked otherwise:
 
@@ -194,7 +204,7 @@ A pivot tower (h, c) is matched when it fires and at least one confirm tower (h'
 Band map
 ========
 
-The band map is a single-port 256 x 64 SRAM addressed by the tower ID. It is loaded over APB and read once for each crossing that has a tower.
+The band map is a single-port 256 x 64 SRAM addressed by the tower ID. It is loaded over APB and read once for each crossing that has a tower. Crossings without a tower do not read it, which saves power and leaves the SRAM free for APB accesses.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +352,15 @@ A core reset alone clears the pipeline, the counters, the written bits, the loca
 The APB domain keeps running. It takes the core domain's synchronized reset, not the ``rst_n`` pin, through a reset synchronizer of its own, which asserts with the core reset and releases two ``apb_clk`` edges after it ends. A core reset from any cause, ``rst_n`` or an upset in the core's reset synchronizer, is therefore seen in the APB domain, however short it is. Note that such an upset resets everything that the core reset clears except the configuration, because each copy of the triplicated registers takes ``rst_n`` through a synchronizer of its own. While it is asserted, the request is held low, ``STATUS.CORE_RESET_SEEN`` is set and ``STATUS.CORE_IN_RESET`` reads 1, and every transfer to the core domain or the band map waits with ``apb_pready`` low. After it ends, and once the synchronized acknowledge is low, the request is raised again. A transfer that was in progress (``apb_pready`` not yet high) when the core reset was asserted is therefore made once after the reset ends, whether or not the core had performed it before the reset, and completes only then. A transfer that had completed before the reset is not made again. Note that a band map ``HIGH`` write made again after a core reset writes the staging register's reset value as the low half, with parity computed over it and not inverted, because ``CONTROL`` is cleared too, so you must reload that entry, as you must reload the configuration after any core reset.
 
 An APB reset alone returns the APB slave to idle, lowers the request and clears ``STATUS``. While it is asserted, no transfer is accepted. The core keeps running with its configuration and finishes an access that it has taken, but raises its acknowledge only while it still sees the request. An acknowledge that arrived late would otherwise answer the first transfer after the APB reset with the abandoned transfer's data. A transfer that was in progress when the APB reset was asserted is abandoned, and a write of that transfer may or may not have taken effect. The first transfer after the APB reset waits until the synchronized acknowledge is low.
+
+Resets in test mode
+-------------------
+
+In test mode, with ``test_mode`` high and ``scan_en`` low as in a capture cycle, ``rst_n`` and ``apb_rst_n`` act directly on every register of their domain, past the reset synchronizers and whatever state those hold. This includes the three copies of the configuration registers and the registers of the APB domain that take the core reset. A reset takes effect at once, also when no clock edge falls inside it, for example while the clock is stopped. The domain leaves reset as the reset input rises, so inputs sampled at edge 1 are accepted.
+
+A core reset otherwise has the outcome described above. ``cand_valid`` and ``cand_data`` are zero from the moment ``rst_n`` falls, and no state of a crossing that was in flight reaches the outputs after the clock restarts. The first crossing with a BCID after the reset locks the local BCID, so candidates resume with the next one. A transfer to the core domain or the band map waits while ``rst_n`` is low and is then made once, whether or not the core performed it before the reset.
+
+``STATUS`` takes ``rst_n`` through its two-stage synchronizer in test mode too, so ``CORE_RESET_SEEN`` records a core reset only if ``rst_n`` is low at a rising edge of ``apb_clk``. An APB reset clears both ``STATUS`` bits at once. If ``rst_n`` stays high from the APB reset on, ``STATUS`` reads zero in every transfer after it, also in one whose setup phase is sampled at edge 1.
 
 Size
 ====
