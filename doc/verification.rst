@@ -12,17 +12,19 @@ Reference model and cases
 Testbench
 =========
 
-``tb/ananas_trg_tb.sv`` has twelve runs, selected by ``+test=NAME``. Nine replay a case and check every candidate's edge and data, that no other candidate appears, and every listed register afterwards. In every run the bench also keeps its own scoreboard of the frames it sends, and checks that a candidate comes exactly 32 cycles after the crossing's word 2 with the crossing's BCID, that ``cand_data`` is zero whenever ``cand_valid`` is low, and the APB protocol.
+``tb/ananas_trg_tb.sv`` has twelve runs, selected by ``+test=NAME``. Sign-off allows no more than twelve, so three runs chain a second test after the first (``+test=resets,test_mode``), which starts again from both resets. Nine tests replay a case and check every candidate's edge and data, that no other candidate appears, and every listed register afterwards. In every run the bench also keeps its own scoreboard of the frames it sends, and checks that a candidate comes exactly 32 cycles after the crossing's word 2 with the crossing's BCID, that ``cand_data`` is zero whenever ``cand_valid`` is low, and the APB protocol.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Test
      - Covers
    * - ``workload``
      - a track in every crossing, back to back, 400 candidates; prints ``FIGURE latency_cycles`` and ``FIGURE cycles_per_candidate`` and is the activity for power
    * - ``masking``
      - CRC, header and valid errors, crossings without a BCID, a disabled layer
+   * - ``link_errors``, after ``masking``
+     - ``pad_sof`` in the place of word 1 or 2, twice in a row, and one word late, and layers one word early or late; each lost frame is sent again with its BCID, so the next crossing gives a candidate only if the lost frame advanced nothing
    * - ``bcid_vote``
      - a one-crossing slip of layer 0, four-against-four ties, BCIDs of 3564 and above (DR-2); a lone passing layer one crossing ahead, one crossing with a wrong BCID on every layer, a lasting jump that realigns the local BCID at its third crossing, and mismatches that do not agree with each other and realign nothing (DR-10)
    * - ``stale``
@@ -31,6 +33,8 @@ Testbench
      - a strip written at the edge that reads its word
    * - ``parity``
      - band map words with an inverted parity bit, the counter and the stored tower (DR-4)
+   * - ``band_map_wait``, after ``parity``
+     - band map reads from eight phases of ``apb_clk`` against ``clk``, which the bench sets by stretching one low phase of ``apb_clk``; at the functional periods each must have six wait states with the pipeline idle and beside crossings with a tower; with ``apb_clk`` at 30 MHz, the same reads at each of three alignments to the crossings must wait exactly as long beside crossings without a tower as with the pipeline idle, and beside crossings with a tower at least one must wait longer, which shows that the comparison sees one core cycle
    * - ``fit``
      - too few layers, the peak threshold, disabled strip layers, window edges, both clamps, edge strips
    * - ``random_1``, ``random_2``
@@ -41,8 +45,10 @@ Testbench
      - one configuration copy cleared in mid-traffic, three times: configuration and candidates unchanged, ``CNT_TMR`` counts each (DR-3)
    * - ``resets``
      - each reset alone in mid-traffic, a core reset during a band map write (DR-4), overlapping resets, and an access in the first accepted cycle after each reset; after an odd number of transfers, a write started during a core reset, a core reset with the bus idle that must repeat no write, and a read started during a core reset (DR-11); an APB reset alone at 31 points after the setup phase of a band map write, a band map read and a register write, of widths that cover no, one or two ``apb_clk`` edges, with and without crossings reading the band map, each followed by a read at the first accepted edge that must return its own register and not the abandoned transfer's answer
+   * - ``test_mode``, after ``resets``
+     - test mode with ``scan_en`` low: a core reset in mid-traffic released so that word 0 is sampled at edge 1, a core reset pulse while ``clk`` is stopped just after a candidate (``cand_valid`` must fall at once) and just after a crossing's E16 with a configuration write waiting, and an APB reset pulse between two ``apb_clk`` edges just after a core reset ends, after which ``STATUS`` must read zero from the transfer whose setup phase is sampled at edge 1
 
-The bench runs in Verilator, as sign-off builds it (``make sim-verilator-all``), and in the simulator that ``tools/README.rst`` names.
+The bench runs in Verilator, as sign-off builds it (``make sim-verilator-all``), and in the simulator that ``tools/README.rst`` names. At commit 0b314c7 all twelve runs pass in Verilator, and the three chained runs pass in the other simulator as well.
 
 The bench keeps its own model of the charge buffers and the local BCID, written from the specification apart from the reference model. With the cases of commit dfbafc0, the runs ``masking``, ``bcid_vote``, ``stale``, ``bypass``, ``random_1``, ``random_2`` and ``apb`` fail on the RTL of commit aec7ee0, whose crossings after a wrong or missing BCID read zero, and all twelve pass on the RTL of commit bb9a60e.
 
@@ -75,12 +81,40 @@ Sign-off's function checks
    * - gatesim
      - every run passes on the synthesized and the routed netlist, from three random starts and from all ones
 
-The lines and branch not reached are the default arm of the configuration's access sequence, which no reachable state takes, and the test-mode arm of the reset synchronizer's bypass, which the bench never takes because it holds ``test_mode`` low.
+The function checks of commit 0b314c7 (``signoff run signoff/ananas_trg.toml --only mutants,coverage,bench``), with the tests ``link_errors``, ``band_map_wait`` and ``test_mode`` added and the RTL unchanged, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 16 of 16 items, latency 32 cycles, 3.0 cycles a candidate, 4.8 s of processor time for the twelve runs (``resets,test_mode`` 1.0 s, ``parity,band_map_wait`` 0.4 s, ``masking,link_errors`` 0.1 s)
+   * - coverage
+     - 99.8% of lines (1,013 of 1,015), 99.7% of branches (316 of 317)
+   * - mutants
+     - 27 of 30 caught over all modules (85% needed), one more proved equivalent and one set aside and redrawn; 19 of 20 in control logic (70% needed)
+
+The lines and the branch not reached are the default arm of the configuration's access sequence, which no reachable state takes. The test-mode arm of the reset synchronizer's bypass, which the earlier bench never took, is reached by ``test_mode``. The gate-level runs (sign-off's ``gatesim``) were not repeated with the new tests.
 
 Known weaknesses
 ================
 
-The mutants that sign-off draws depend on the RTL. In the draw for the RTL of commit bb9a60e, two mutants survived the first run of the function checks on that RTL and were then caught by a better test (commit 70dbe1b), with the design left alone: a write enable of the written bits stuck high and a slot's set stuck high. The ``stale`` case now fetches group 0 of slots 0 and 3 again 1,024 crossings after its write, where the idle strip port points. A read of ``STATUS`` in the first transfer after an APB reset was added for the survivor in the ``STATUS`` synchronizer. It catches that synchronizer without any reset, tried by hand, but not the drawn mutant, in which only the second stage lacks it. Six survive, so the ``mutants`` check fails with 25 of 30 and stands in ``signoff/pending``. No test can catch them, as far as reasoning shows. No own proof of that stands in: a bounded proof of the first one against an unmutated copy, with crossings three cycles apart, had not finished after 15 minutes and was stopped.
+The mutants that sign-off draws depend on the RTL. In the draw for the RTL of commit bb9a60e, two mutants survived the first run of the function checks on that RTL and were then caught by a better test (commit 70dbe1b), with the design left alone: a write enable of the written bits stuck high and a slot's set stuck high. The ``stale`` case now fetches group 0 of slots 0 and 3 again 1,024 crossings after its write, where the idle strip port points.
+
+Six mutants survived the function checks of run r06. Two of them are caught in the function checks of commit 0b314c7, again with the design left alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - the second stage of the APB domain's ``STATUS`` synchronizer without its reset
+     - ``test_mode``, whose APB reset pulse between two ``apb_clk`` edges, just after a core reset ends, leaves that stage holding the core reset, because test mode takes ``apb_rst_n`` past its synchronizer. The first read of ``STATUS`` then returns 1 instead of 0.
+   * - the band map read for crossings without a tower
+     - ``band_map_wait``, in which 8 of 24 band map reads beside crossings without a tower wait one state longer than with the pipeline idle, with ``apb_clk`` at 30 MHz
+
+At the functional periods the second mutant costs no wait state at all, because the APB side samples the acknowledge at the same ``apb_clk`` edge whether it rises at core edge 8 or 9 (see the interface's section on APB transfers). Each of the two was also applied by hand to a copy of the RTL outside the repository, where it fails the same test and passes every other run. The other four survive, so the ``mutants`` check passes with 27 of 30 and 19 of 20. Applied by hand in the same way, each of the four passes all twelve runs. No input can expose them, as far as reasoning shows. No own proof of that stands in: a bounded proof of the first one against an unmutated copy, with crossings three cycles apart, had not finished after 15 minutes and was stopped.
 
 .. list-table::
    :header-rows: 1
@@ -88,17 +122,13 @@ The mutants that sign-off draws depend on the RTL. In the draw for the RTL of co
    * - Mutant
      - Why no test catches it
    * - ``u_fetch.aligned_e10`` inverted
-     - The flag is loaded at E10 and read at E12. Inverted, it is also inverted again in its hold path at E11, and crossings are at least three cycles apart, so the value read is always the right one.
-   * - the second stage of the APB domain's ``STATUS`` synchronizer without its reset
-     - The first stage keeps its reset, and the APB domain leaves reset two ``apb_clk`` edges after ``apb_rst_n`` rises, so the second stage has loaded the cleared first stage before anything reads it.
+     - The flag is loaded at a fetch slot's E10 and read at its E12. Inverted, it is inverted again in its hold path at E11, so the value read is right unless another slot loads the flag at E11 or E12. Slots are as far apart as crossings, and the pad receiver keeps crossings at least three cycles apart whatever the links send: word 2 needs a word 1 in the cycle before it and a ``pad_sof`` two cycles before it, and neither can be word 2 of another frame. ``link_errors`` and the random cases send misplaced ``pad_sof`` and layers out of step, which cannot bring two crossings closer.
    * - ``test_mode`` inverted in one configuration copy's reset synchronizer
-     - In functional mode the copy then takes the raw core reset, which releases it two cycles before the others. All three copies hold their reset values then, so the voter sees no difference.
+     - The copy then leaves reset two core edges before the other copies in functional mode, or two edges after them in test mode. Every reset that clears the synchronizer also clears all three copies, so in those two edges the free copies load the vote of reset values, and no APB write or ``TMR_INJECT`` reaches a copy before all three are free (the request's synchronizer and the access sequence take four core edges after the reset). ``CNT_TMR`` stays zero. The write that waits through a reset pulse in ``test_mode`` runs this case. Only a start without any reset, in test mode, would show the mutant, and the specification leaves that state undefined.
    * - the bypass's zero on a tag mismatch, one bit set
-     - A strip is accepted only inside its arrival window, and a strip written at the edge that reads its word always carries the reading crossing's tag. A crossing that does not match the local BCID reads zero whatever the bypass gives.
-   * - the band map read for crossings without a tower
-     - Such a read returns a word that no stage uses, and the only visible effect is one more cycle of wait for a concurrent APB band map access, which the interface leaves free.
+     - A strip accepted at a read edge of crossing X lies one to four BCIDs after the local BCID of the slot whose clear edge came last, which is X - 1 for a crossing that matches the local BCID. A strip that shares X's buffer slot therefore has X's BCID and tag. A crossing that does not match reads zero whatever the bypass gives.
    * - ``go_e16`` of centroid unit 1 without its reset (control logic)
-     - The core reset lasts at least two clock edges while ``test_mode`` is low, and the stage loads the cleared ``go`` at each of them.
+     - It differs only after a core reset that holds no ``clk`` edge, which test mode allows. Unit 1 then passes a stale token through its stages in the first four cycles after the clock restarts, while its data registers, the charge buffers' outputs and the configuration hold reset values, so it loads the zero positions and clear valid bits that it already holds, and only unit 0's token starts the fit. ``test_mode`` stops ``clk`` just after a crossing's E16 and pulses the core reset, which runs this case.
 
 A clear of a slot by a crossing that reads nothing (no BCID, or a mismatch) changes no result in any short case. It matters only when the same slot and tag are read 1,024 crossings later with no other clear of that slot in between, which no case reaches.
 
