@@ -188,7 +188,7 @@ The slave follows the APB protocol (AMBA APB, version 2.0 with ``PREADY`` and ``
 
 A transfer to a core-domain register or to the band map takes a handshake through both clock domains, so its number of wait states depends on the phase and the ratio of the clocks. Count the first core edge that samples the request high as edge 1. The core raises its acknowledge at edge 4 for a register and at edge 8 for the band map. The pipeline reads the band map only for crossings with a tower, and such a read delays a band map access by one core cycle when it falls in the cycle in which the access would start in the SRAM. A band map access beside crossings without a tower therefore takes exactly as long as with the pipeline idle.
 
-At the functional periods, a band map access that finds the previous acknowledge low has six wait states at every phase of the clocks, with or without a pipeline read in its way. At other ratios, for example with ``apb_clk`` at 30 MHz, that pipeline read can add a wait state. A transfer that follows another core-domain transfer at once waits a few cycles more, because the previous acknowledge must fall first.
+At the functional periods, a band map access that finds the previous acknowledge low has six wait states at every phase of the clocks, with or without a pipeline read in its way. Note that with the read in its way the acknowledge can rise as little as 0.16 ns before the ``apb_clk`` edge that samples it, so a ``clk`` period about 0.2% longer can add a wait state. At other ratios, for example with ``apb_clk`` at 30 MHz, that pipeline read can add a wait state. A transfer that follows another core-domain transfer at once waits a few cycles more, because the previous acknowledge must fall first.
 
 An access to an address that is not in the map completes with ``apb_pslverr`` high, and a read of it returns zero. Addresses are decoded in the core domain, so such an access waits during a core reset like any access other than ``ID`` and ``STATUS``. Outside a read's completion ``apb_prdata`` keeps the last data read, and ``apb_pslverr`` is low. A write to a read-only register is ignored without an error, and a read of ``TMR_INJECT`` returns zero.
 
