@@ -186,6 +186,8 @@ APB transfers
 
 The slave follows the APB protocol (AMBA APB, version 2.0 with ``PREADY`` and ``PSLVERR``, without ``PPROT`` and ``PSTRB``). Every transfer has at least one wait state, and their number is not fixed: a transfer to a core-domain register or to the band map takes a handshake through both clock domains, about six APB cycles, and a few more when it follows another such transfer at once, because the previous acknowledge must fall first. ``ID`` and ``STATUS`` are answered in the APB domain and are available while the core is in reset.
 
+A write to a core-domain register other than the band map takes effect at core edge W. The APB slave raises its request at the rising edge of ``apb_clk`` that samples the transfer's first access cycle (``apb_psel`` and ``apb_penable`` high), or later if the acknowledge of the previous transfer is still seen high then. W is the fourth rising edge of ``clk`` after that edge of ``apb_clk``, and it is also the edge that raises the core's acknowledge. This holds in simulation with clock edges that never coincide. In silicon the request's synchronizer can take one more ``clk`` edge when the two clock edges fall close together, so W may then be one edge later.
+
 An access to an address that is not in the map completes with ``apb_pslverr`` high, and a read of it returns zero. Addresses are decoded in the core domain, so such an access waits during a core reset like any access other than ``ID`` and ``STATUS``. Outside a read's completion ``apb_prdata`` keeps the last data read, and ``apb_pslverr`` is low. A write to a read-only register is ignored without an error, and a read of ``TMR_INJECT`` returns zero.
 
 Registers
@@ -205,7 +207,7 @@ Counters are 16 bits wide, saturate at 65,535, and are cleared by writing any va
      - ``ID``
      - RO
      - 0x41545200 (``base``), 0x41545201 (``final``)
-     - revision in bit 0
+     - bit 0 is the revision, 0 in ``base`` and 1 in ``final``
    * - 0x004
      - ``STATUS``
      - mixed
@@ -255,7 +257,7 @@ Counters are 16 bits wide, saturate at 65,535, and are cleared by writing any va
      - ``QUALITY_MAX``
      - RW, TMR
      - 255
-     - bits 7..0, largest accepted fit quality (used in ``final`` only)
+     - bits 7..0, largest fit quality that is sent, without effect in ``base``
    * - 0x040
      - ``CNT_CAND``
      - counter
@@ -290,7 +292,7 @@ Counters are 16 bits wide, saturate at 65,535, and are cleared by writing any va
      - ``CNT_QUALITY``
      - counter
      - 0
-     - drops by the fit-quality cut
+     - drops by the fit-quality cut, always zero in ``base``
    * - 0x05C
      - ``CNT_STRIP_DROP``
      - counter
@@ -331,7 +333,9 @@ Where requests meet
    * - An APB band map write and a crossing that reads the same entry
      - a write that has completed (``apb_pready`` high) before E0 of the crossing is seen by it, one that starts after E0 is not, and in between the order is free
    * - An APB configuration write and the pipeline using that register
-     - the new value takes effect at one core edge, and each stage reads the register when it acts, so a crossing in flight during the write may see the old value in one stage and the new value in a later one
+     - the new value takes effect at core edge W (see APB transfers), and each stage reads the register when it acts, so a crossing in flight during the write may see the old value in one stage and the new value in a later one
+   * - An APB write to ``QUALITY_MAX`` and the crossings in flight (``final``)
+     - a crossing whose word 2 is sampled at edge W - 30 or later is cut against the new value, and an earlier crossing against the old one, because the cut reads the register at its E31
    * - A counter event and an APB write that clears the counter, at the same core edge
      - the clear wins and the event is lost, and because of the clock crossing the order is free as seen from APB
    * - ``TMR_INJECT`` and any other write

@@ -127,14 +127,19 @@ The pipeline is a fixed sequence of stages. A crossing enters it when its third 
      - fit: divisions, two quotient bits a stage, then signs and clamps at E28
      - ``track_fit``
    * - E29
-     - IP-pointing slope, window check and angle
-     - ``ip_window``
-   * - E29 to E31
-     - fit quality in ``final`` (residuals, absolute sum, clip and cut), alignment in ``base``
-     - ``fit_quality``, ``cand_out``
+     - IP-pointing slope, window check and angle, residuals of the fit quality
+     - ``ip_window``, ``fit_quality``
+   * - E30
+     - sum of the residuals' magnitudes, shifted right by four
+     - ``fit_quality``
+   * - E31
+     - clip at 255 and compare with ``QUALITY_MAX``
+     - ``fit_quality``
    * - E32
      - candidate output register
      - ``cand_out``
+
+The ``fit_quality`` stages exist in ``final`` only. In ``base`` the crossing's fields are carried from E29 to E32 without them, so both revisions load the output register at E32.
 
 Pad frames
 ==========
@@ -293,12 +298,18 @@ A track from the interaction point has a slope proportional to its position. The
 Fit quality
 ===========
 
-In ``final`` the fit-quality word is computed over the used layers:
+In ``final`` a crossing that passes the window gets a fit-quality word, which tells how far the centroids of the used layers lie from the fitted line. It takes the same used layers and centroids c_l as the fit, and the position and slope after their clamps. The residual of used layer l is given in the slope's unit, sixteenths of an eighth-strip:
 
-- r_l = 16 c_l - 16 position - slope x z_l, with the position and slope after their clamps,
-- quality = min(255, (Σ |r_l|) >> 4).
+- r_l = 16 c_l - 16 position - slope x z_l,
+- quality = min(255, (Σ |r_l|) >> 4), in eighths of a strip.
 
-A candidate whose quality is above ``QUALITY_MAX`` is dropped and ``CNT_QUALITY`` is incremented. In ``base`` the field is zero, no candidate is dropped for quality and ``CNT_QUALITY`` stays zero.
+The sum is exact, and the shift right by four is its only rounding. The quality is sent in bits 7..0 of the candidate. For example, layers 0 to 6 at c = 1000 and layer 7 at c = 1016 give position 1002 and slope 3, residuals 13, 7, 1, -5, -59, -65, -71 and 179, a sum of 400 and a quality of 25. A sum of 4,080 to 4,095 gives 255 unclipped, and any sum from 4,096 up is clipped to 255.
+
+``MIN_LAYERS`` of 2 or less allows fits with two used layers. Their line passes through both centroids except for the truncation of position and slope, so the quality is at most 3 unless a clamp applies. A clamp moves the line away from the centroids. Layers 4 and 5 at c = 0 and c = 15, for example, give a position of -67 that is clamped to 0, a slope of 120 and a quality of 135.
+
+The cut compares the quality with ``QUALITY_MAX`` at E31, using the value that the register holds after edge E30. A candidate whose quality is above ``QUALITY_MAX`` is dropped and ``CNT_QUALITY`` is incremented, and a candidate whose quality equals it is sent. The reset value of 255 therefore drops nothing, and 0 keeps only fits whose residuals sum to less than 16. The interface description gives the edge at which a write loads the register, and so the first crossing that a write in mid-traffic applies to.
+
+In ``base`` the field is zero, no candidate is dropped for its quality and ``CNT_QUALITY`` stays zero. ``QUALITY_MAX`` can still be written and read there, and has no effect.
 
 Candidate
 =========
