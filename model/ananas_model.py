@@ -11,7 +11,9 @@ COUNTER_MAX = 0xFFFF
 CANDIDATE_EDGE = 32
 READ_EDGE = 11
 CLEAR_EDGE = 14
+QUALITY_EDGE = 31
 WRITE_DELAY = 2
+QUALITY_CLIP = 255
 
 ID_BASE = 0x41545200
 
@@ -231,9 +233,13 @@ def fit_line(points):
     return position, slope
 
 
+def residuals(points, position, slope):
+    return [16 * c - 16 * position - slope * z for z, c in points]
+
+
 def fit_quality(points, position, slope):
-    total = sum(abs(16 * c - 16 * position - slope * z) for z, c in points)
-    return min(255, total >> 4)
+    total = sum(abs(residual) for residual in residuals(points, position, slope))
+    return min(QUALITY_CLIP, total >> 4)
 
 
 def candidate_word(bcid, band, phi, position, angle, quality):
@@ -379,6 +385,9 @@ class Model:
         self.local_bcid = None
         self.mismatch_bcid = None
         self.mismatch_run = 0
+
+        # QUALITY_MAX writes made during the stimulus, by the edge that loads them
+        self.quality_writes = []
 
     # APB side
 
@@ -544,7 +553,7 @@ class Model:
 
         if self.revision == "final":
             crossing.quality = fit_quality(points, crossing.position, crossing.slope)
-            if crossing.quality > self.config[ADDR_QUALITY_MAX]:
+            if crossing.quality > self.quality_max_at(crossing.e0 + QUALITY_EDGE):
                 crossing.outcome = "quality"
                 self.count(ADDR_CNT_QUALITY)
                 return
@@ -553,6 +562,22 @@ class Model:
         crossing.candidate = candidate_word(crossing.bcid, fields["band"], fields["phi"],
                                             crossing.position, crossing.delta, crossing.quality)
         self.count(ADDR_CNT_CAND)
+
+    # The cut at edge E31 sees a write loaded at an earlier edge
+    def quality_max_at(self, edge):
+        value = self.config[ADDR_QUALITY_MAX]
+        for write_edge, data in self.quality_writes:
+            if write_edge < edge:
+                value = data
+        return value
+
+    def timed_write(self, edge, address, data):
+        address &= 0xFFC
+        if address != ADDR_QUALITY_MAX:
+            raise ValueError(f"a write during the stimulus is modelled for QUALITY_MAX only, not {register_name(address)}")
+        if self.quality_writes and edge <= self.quality_writes[-1][0]:
+            raise ValueError(f"write at edge {edge} is not after the previous one")
+        self.quality_writes.append((edge, data & CONFIG_REGISTERS[ADDR_QUALITY_MAX][1]))
 
     # Charge buffers at one edge
 
@@ -668,6 +693,9 @@ class Model:
                     events.setdefault(edge + READ_EDGE + index, []).append(("read", crossing, index))
             events.setdefault(edge + CLEAR_EDGE, []).append(("clear", crossing, 0))
 
+        for _, data in self.quality_writes:
+            self.config[ADDR_QUALITY_MAX] = data
+        self.quality_writes = []
         candidates = [(crossing.e0 + CANDIDATE_EDGE, crossing.candidate)
                       for crossing in crossings if crossing.candidate is not None]
         registers = {address: self.read(address) for address in
@@ -676,10 +704,12 @@ class Model:
         return Result(candidates, dict(sorted(registers.items())), crossings, strips)
 
 
-def simulate(config_writes, cycles, revision="base", drain=48):
+def simulate(config_writes, cycles, revision="base", drain=48, timed_writes=()):
     model = Model(revision)
     for address, data in config_writes:
         model.write(address, data)
+    for edge, address, data in timed_writes:
+        model.timed_write(edge, address, data)
     result = model.run(cycles, drain)
     result.model = model
     return result

@@ -99,8 +99,19 @@ check("fit clamps position and slope low", am.fit_line([(9, 0), (11, 400)]), (0,
 check("fit clamps position high", am.fit_line([(-15, 100), (-9, 3000)]), (4095, 2047))
 check("fit clamps slope negative", am.fit_line([(9, 3000), (11, 0)]), (4095, -2047))
 check("trunc of -7/2", am.trunc_div(-7, 2), -3)
+
+# Fit quality examples worked by hand
 check("fit quality of a flat line", am.fit_quality(flat, 1000, 0), 0)
 check("fit quality of two points", am.fit_quality([(-15, 100), (15, 103)], 101, 1), 1)
+outlier = [(z, 1000) for z in am.Z_POSITION[:7]] + [(15, 1016)]
+check("fit with one outlier", am.fit_line(outlier), (1002, 3))
+check("residuals about the truncated line", am.residuals(outlier, 1002, 3), [13, 7, 1, -5, -59, -65, -71, 179])
+check("fit quality with one outlier", am.fit_quality(outlier, 1002, 3), 25)
+check("fit quality rounds the sum down", am.fit_quality([(9, 1000)], 1000, -1), 0)
+check("fit quality just below the clip", am.fit_quality([(9, 1255)], 1000, 0), 255)
+check("fit quality clipped at 255", am.fit_quality([(9, 1256)], 1000, 0), 255)
+check("fit quality of a far outlier clipped", am.fit_quality([(-15, 0), (15, 4088)], 0, -2047), 255)
+check("fit quality after the position clamp", am.fit_quality([(9, 0), (11, 15)], 0, 120), 135)
 
 # Band map parity over the two halves
 model = am.Model()
@@ -238,6 +249,48 @@ result = run_crossings([200, 201, 202, 203, 204, 250, 206, 207, 208], [206])
 check("crossing after a single mismatch keeps its strips", len(result.candidates), 1)
 result = run_crossings([200, 201, 202, 203, 204, None, None, None, None, None, 210, 211], [210])
 check("strips follow the local BCID through crossings without a BCID", len(result.candidates), 1)
+
+# Fit quality and its cut in the final revision
+def quality_run(revision, quality_max=None, timed_edge=None):
+    writes = list(config) + [(am.ADDR_MIN_LAYERS, 2)]
+    timed = []
+    if timed_edge is not None:
+        timed.append((timed_edge, am.ADDR_QUALITY_MAX, quality_max))
+    elif quality_max is not None:
+        writes.append((am.ADDR_QUALITY_MAX, quality_max))
+    cycles = []
+    for bcid in range(200, 210):
+        cycles += frame_cycles(idle_frames(bcid, pads if bcid == 206 else None))
+    cycles += [am.PortCycle() for _ in range(12)]
+    cycle = cycles[3 * 6 + 2]
+    cycle.strip_valid = 0xFF
+    for layer in range(am.LAYERS):
+        cycle.strip_group[layer] = 2 * first + 1
+        cycle.strip_charge[layer] = am.pack_charges([10 + 3 * layer * (layer % 2), 40 + layer, 20, 0])
+        cycle.strip_bcid[layer] = 206
+    return am.simulate(writes, cycles, revision, timed_writes=timed)
+
+
+result = quality_run("final")
+quality = am.candidate_fields(result.candidates[0][1])["quality"]
+check("final candidate carries a quality", quality > 0, True)
+check("final candidate quality matches its fit", quality, result.crossings[6].quality)
+check("ID revision bit in final", result.registers[am.ADDR_ID], 0x41545201)
+result = quality_run("final", quality)
+check("quality at QUALITY_MAX passes", len(result.candidates), 1)
+result = quality_run("final", quality - 1)
+check("quality above QUALITY_MAX is cut and counted",
+      (len(result.candidates), result.registers[am.ADDR_CNT_QUALITY], result.registers[am.ADDR_CNT_CAND]), (0, 1, 0))
+result = quality_run("base", 0)
+check("base field is zero and nothing is cut",
+      (am.candidate_fields(result.candidates[0][1])["quality"], result.registers[am.ADDR_CNT_QUALITY]), (0, 0))
+check("ID revision bit in base", result.registers[am.ADDR_ID], 0x41545200)
+e0 = 3 * 6 + 2
+result = quality_run("final", 0, timed_edge=e0 + 30)
+check("write loaded at E30 applies to the crossing", len(result.candidates), 0)
+result = quality_run("final", 0, timed_edge=e0 + 31)
+check("write loaded at E31 does not", len(result.candidates), 1)
+check("register holds the timed write afterwards", result.registers[am.ADDR_QUALITY_MAX], 0)
 
 print(f"{results['passed']} passed, {results['failed']} failed")
 sys.exit(1 if results["failed"] else 0)
