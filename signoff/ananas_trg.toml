@@ -2,7 +2,7 @@
 
 include = "signoff/ananas_trg.limits.toml"
 name = "ananas_trg-$variant"
-design = "design.json"
+design = "design.$variant.json"
 
 [vars]
 variant = "base"
