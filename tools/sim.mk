@@ -1,6 +1,7 @@
 # Simulation of the top-level testbench
 
-SIM_DIR ?= build/sim
+VARIANT ?= base
+SIM_DIR ?= build/sim/$(VARIANT)
 SIM_THREADS ?= 3
 SIM_SEED ?= 1
 SIM_RAND_RESET ?= 0
@@ -8,9 +9,11 @@ TEST ?= workload
 PERIOD_NS ?= 8.316
 SIM_TESTS := workload masking bcid_vote stale bypass parity fit random_1 random_2 apb tmr resets
 
-# RTL from the integrator's list, or every source in rtl/ until that exists
+# RTL from the integrator's list, or every source in rtl/ until that exists. The final revision takes its
+# top from variants/final/, where FIT_QUALITY defaults to 1.
 SIM_RTL_LIST ?= rtl/files.f
-SIM_RTL_FILES = $(if $(wildcard $(SIM_RTL_LIST)),$(shell sed -e 's/#.*//' $(SIM_RTL_LIST)),$(wildcard rtl/*.sv))
+SIM_BASE_FILES = $(if $(wildcard $(SIM_RTL_LIST)),$(shell sed -e 's/#.*//' $(SIM_RTL_LIST)),$(wildcard rtl/*.sv))
+SIM_RTL_FILES = $(if $(filter final,$(VARIANT)),$(patsubst rtl/ananas_trg.sv,variants/final/ananas_trg.sv,$(SIM_BASE_FILES)),$(SIM_BASE_FILES))
 SIM_BENCH := tb/ananas_trg_tb.sv
 
 # SRAM and clock gate cell models from the PDK
@@ -44,7 +47,7 @@ $(SIM_VERILATOR_BENCH): $(SIM_BENCH) $(SIM_RTL_FILES) $(wildcard $(SIM_RTL_LIST)
 sim-verilator-build: $(SIM_VERILATOR_BENCH)
 
 sim-verilator: $(SIM_VERILATOR_BENCH)
-	@echo "sim: $(TEST) in Verilator, log in $(SIM_VERILATOR_DIR)/$(TEST).log"
+	@echo "sim: $(TEST) of $(VARIANT) in Verilator, log in $(SIM_VERILATOR_DIR)/$(TEST).log"
 	@$(SIM_VERILATOR_BENCH) +verilator+seed+$(SIM_SEED) +verilator+rand+reset+$(SIM_RAND_RESET) +test=$(TEST) \
 		+period_ns=$(PERIOD_NS) > $(SIM_VERILATOR_DIR)/$(TEST).log 2>&1; \
 		grep -E '^(FIGURE|ERROR)' $(SIM_VERILATOR_DIR)/$(TEST).log | head -20; \
@@ -71,7 +74,7 @@ $(SIM_POPPY_DIR)/files.f: $(SIM_BENCH) $(SIM_RTL_FILES) $(wildcard $(SIM_RTL_LIS
 	@printf '%s\n' $(SIM_MODELS) $(SIM_RTL_FILES) $(SIM_BENCH) > $@
 
 sim-poppy: $(SIM_POPPY_DIR)/files.f
-	@echo "sim: $(TEST) in Poppy, log in $(SIM_POPPY_DIR)/$(TEST).log"
+	@echo "sim: $(TEST) of $(VARIANT) in Poppy, log in $(SIM_POPPY_DIR)/$(TEST).log"
 	@poppy sim -f $(SIM_POPPY_DIR)/files.f --top ananas_trg_tb --seed $(SIM_SEED) --timescale 1ns/1ps -DFUNCTIONAL \
 		--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_POPPY_DIR)/cache \
 		+test=$(TEST) +period_ns=$(PERIOD_NS) > $(SIM_POPPY_DIR)/$(TEST).log 2>&1; \
@@ -81,7 +84,7 @@ sim-poppy: $(SIM_POPPY_DIR)/files.f
 sim-poppy-all: $(SIM_POPPY_DIR)/files.f
 	@passed=0; failed=0; \
 	for test in $(SIM_TESTS); do \
-		if $(MAKE) --no-print-directory -f tools/sim.mk sim-poppy TEST=$$test; then passed=$$((passed + 1)); \
+		if $(MAKE) --no-print-directory -f tools/sim.mk sim-poppy TEST=$$test VARIANT=$(VARIANT); then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
