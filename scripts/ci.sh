@@ -6,12 +6,14 @@ cd "$(dirname "$0")/.."
 
 variant=${VARIANT:-base}
 threads=${THREADS:-8}
+final_threads=${FINAL_THREADS:-4}
 out=build/ci/$variant
 mkdir -p "$out"
 
 passed=0
 failed=0
 failures=()
+declare -A background_pids
 
 # Run one step, keep its log, and count it
 step() {
@@ -26,6 +28,39 @@ step() {
         failed=$((failed + 1))
         failures+=("$name")
         echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
+        tail -n 25 "$out/$name.log"
+    fi
+}
+
+# Start one step beside the others, with its log and exit status in files
+start_step() {
+    local name=$1
+    shift
+    echo "ci: $name started beside the other steps"
+    (
+        start=$SECONDS
+        "$@" > "$out/$name.log" 2>&1
+        echo "$? $((SECONDS - start))" > "$out/$name.status"
+    ) &
+    background_pids[$name]=$!
+}
+
+# Wait for a step started beside the others, and count it
+finish_step() {
+    local name=$1
+    local status=1
+    local seconds=0
+    wait "${background_pids[$name]}"
+    if [ -f "$out/$name.status" ]; then
+        read -r status seconds < "$out/$name.status"
+    fi
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $seconds s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $seconds s, last lines of $out/$name.log:"
         tail -n 25 "$out/$name.log"
     fi
 }
@@ -54,9 +89,17 @@ signoff_partial() {
     grep -Eq '^SIGNOFF (PARTIAL|OPEN)' "$log.raw"
 }
 
-# Check the reference model and that the committed cases are its output
+# Check the reference model, that the committed cases of both revisions are its output, and that the final
+# revision's top is the RTL's own with FIT_QUALITY set
 step model_checks python3 model/test_model.py
 step model_cases python3 model/gen_cases.py --check
+step final_top python3 scripts/final_top.py --check
+
+# Run the final revision's bench, coverage and mutants while the base revision's steps go on
+if [ "$variant" != final ]; then
+    start_step signoff_function_final signoff_partial "$out/signoff_function_final" signoff/ananas_trg.toml \
+        -D variant=final --only design,bench,coverage,mutants -j "$final_threads" --out "$out/signoff_function_final"
+fi
 
 # Run the bench, coverage, mutants and the lock through sign-off
 step signoff_function signoff_partial "$out/signoff_function" signoff/ananas_trg.toml \
@@ -79,6 +122,10 @@ step signoff_early signoff_partial "$out/signoff_early" signoff/ananas_trg.toml 
 step floorplan make check-floorplan VARIANT=$variant CHECK_STAGE=gplace
 step floorplan_selftest make check-floorplan-selftest VARIANT=$variant
 step flow_selftest make check-flow-selftest VARIANT=$variant THREADS=$threads
+
+if [ "$variant" != final ]; then
+    finish_step signoff_function_final
+fi
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
