@@ -298,10 +298,10 @@ A track from the interaction point has a slope proportional to its position. The
 Fit quality
 ===========
 
-In ``final`` a crossing that passes the window gets a fit-quality word, which tells how far the centroids of the used layers lie from the fitted line. It takes the same used layers and centroids c_l as the fit, and the position and slope after their clamps. The residual of used layer l is given in the slope's unit, sixteenths of an eighth-strip:
+In ``final`` a crossing that passes the window gets a fit-quality word, which tells how far the centroids of the used layers lie from the fitted line. It takes the same used layers and centroids c_l as the fit, and the position and slope after their clamps. The residuals r_l are in the slope's unit, sixteenths of an eighth-strip, and the quality is in eighths of a strip:
 
-- r_l = 16 c_l - 16 position - slope x z_l,
-- quality = min(255, (Σ |r_l|) >> 4), in eighths of a strip.
+- r_l = 16 c_l - 16 position - slope x z_l, for each used layer l,
+- quality = min(255, (Σ |r_l|) >> 4).
 
 The sum is exact, and the shift right by four is its only rounding. The quality is sent in bits 7..0 of the candidate. For example, layers 0 to 6 at c = 1000 and layer 7 at c = 1016 give position 1002 and slope 3, residuals 13, 7, 1, -5, -59, -65, -71 and 179, a sum of 400 and a quality of 25. A sum of 4,080 to 4,095 gives 255 unclipped, and any sum from 4,096 up is clipped to 255.
 
