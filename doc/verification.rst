@@ -102,7 +102,7 @@ The lines and the branch not reached are the default arm of the configuration's 
 The final revision
 ==================
 
-Sign-off passes no parameter to the top, so ``design.final.json`` names ``variants/final/ananas_trg.sv``, a copy of the RTL top whose ``FIT_QUALITY`` defaults to 1. ``scripts/final_top.py`` writes it, and ``--check`` fails when it is no longer the RTL top with that one change. The configuration takes ``design.$variant.json``, so ``-D variant=final`` selects it.
+Sign-off passes no parameter to the top, so ``design.final.json`` defines ``ANANAS_TRG_FINAL``, which sets the top's ``FIT_QUALITY`` default to 1. The configuration takes ``design.$variant.json``, so ``-D variant=final`` selects it.
 
 At commit 64d0ad8 all twelve runs pass for both revisions in Verilator (4.7 s for ``final``) and in the simulator of ``tools/README.rst`` (5.4 s). In ``final`` the candidates of the existing cases carry qualities up to 45 in the random cases and up to 255 in ``fit``, and the ``quality`` case sends 38 candidates and cuts 9. In ``base`` the same case sends 47 candidates, with every field zero and ``CNT_QUALITY`` zero, although ``QUALITY_MAX`` ends at 0. A top whose ``ID`` reads revision 0 while the fit quality is on failed the ``workload`` run on both the case's candidates and the zero-field check.
 

@@ -2,7 +2,11 @@
 
 module ananas_trg #(
   parameter int CENTROID_UNITS = 4,
+`ifdef ANANAS_TRG_FINAL
+  parameter bit FIT_QUALITY = 1'b1
+`else
   parameter bit FIT_QUALITY = 1'b0
+`endif
 ) (
   // Clocks, resets and test
   input  logic         clk,

@@ -89,11 +89,9 @@ signoff_partial() {
     grep -Eq '^SIGNOFF (PARTIAL|OPEN)' "$log.raw"
 }
 
-# Check the reference model, that the committed cases of both revisions are its output, and that the final
-# revision's top is the RTL's own with FIT_QUALITY set
+# Check the reference model, and that the committed cases of both revisions are its output
 step model_checks python3 model/test_model.py
 step model_cases python3 model/gen_cases.py --check
-step final_top python3 scripts/final_top.py --check
 
 # Run the final revision's bench, coverage and mutants while the base revision's steps go on
 if [ "$variant" != final ]; then
