@@ -9,11 +9,11 @@ TEST ?= workload
 PERIOD_NS ?= 8.316
 SIM_TESTS := workload masking,link_errors bcid_vote stale bypass parity,band_map_wait fit random_1 random_2 apb tmr resets,test_mode
 
-# RTL from the integrator's list, or every source in rtl/ until that exists. The final revision takes its
-# top from variants/final/, where FIT_QUALITY defaults to 1.
+# RTL from the integrator's list, or every source in rtl/ until that exists. The final revision's top is
+# built with ANANAS_TRG_FINAL defined, which sets FIT_QUALITY to 1.
 SIM_RTL_LIST ?= rtl/files.f
-SIM_BASE_FILES = $(if $(wildcard $(SIM_RTL_LIST)),$(shell sed -e 's/#.*//' $(SIM_RTL_LIST)),$(wildcard rtl/*.sv))
-SIM_RTL_FILES = $(if $(filter final,$(VARIANT)),$(patsubst rtl/ananas_trg.sv,variants/final/ananas_trg.sv,$(SIM_BASE_FILES)),$(SIM_BASE_FILES))
+SIM_RTL_FILES = $(if $(wildcard $(SIM_RTL_LIST)),$(shell sed -e 's/#.*//' $(SIM_RTL_LIST)),$(wildcard rtl/*.sv))
+SIM_DEFINES = $(if $(filter final,$(VARIANT)),-DANANAS_TRG_FINAL)
 SIM_BENCH := tb/ananas_trg_tb.sv
 
 # SRAM and clock gate cell models from the PDK
@@ -39,7 +39,7 @@ SIM_VERILATOR_BENCH := $(SIM_VERILATOR_DIR)/obj/bench
 $(SIM_VERILATOR_BENCH): $(SIM_BENCH) $(SIM_RTL_FILES) $(wildcard $(SIM_RTL_LIST)) tools/sim.mk
 	@mkdir -p $(SIM_VERILATOR_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-		-Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique --top-module ananas_trg_tb \
+		-Wno-ZERODLY -DFUNCTIONAL $(SIM_DEFINES) --x-initial unique --x-assign unique --top-module ananas_trg_tb \
 		-j $(SIM_THREADS) --Mdir $(SIM_VERILATOR_DIR)/obj -o bench \
 		$(SIM_MODELS) $(SIM_RTL_FILES) $(SIM_BENCH) > $(SIM_VERILATOR_DIR)/build.log 2>&1 \
 		|| { grep -m 10 '%Error' $(SIM_VERILATOR_DIR)/build.log; exit 1; }
@@ -75,7 +75,7 @@ $(SIM_POPPY_DIR)/files.f: $(SIM_BENCH) $(SIM_RTL_FILES) $(wildcard $(SIM_RTL_LIS
 
 sim-poppy: $(SIM_POPPY_DIR)/files.f
 	@echo "sim: $(TEST) of $(VARIANT) in Poppy, log in $(SIM_POPPY_DIR)/$(TEST).log"
-	@poppy sim -f $(SIM_POPPY_DIR)/files.f --top ananas_trg_tb --seed $(SIM_SEED) --timescale 1ns/1ps -DFUNCTIONAL \
+	@poppy sim -f $(SIM_POPPY_DIR)/files.f --top ananas_trg_tb --seed $(SIM_SEED) --timescale 1ns/1ps -DFUNCTIONAL $(SIM_DEFINES) \
 		--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_POPPY_DIR)/cache \
 		+test=$(TEST) +period_ns=$(PERIOD_NS) > $(SIM_POPPY_DIR)/$(TEST).log 2>&1; \
 		status=$$?; grep -E '^(FIGURE|ERROR)' $(SIM_POPPY_DIR)/$(TEST).log | head -20; \
