@@ -2,6 +2,7 @@
 
 VARIANT ?= base
 THREADS ?= 8
+PLACE_SEED ?=
 CENTROID_UNITS ?=
 RTL_LIST ?= rtl/files.f
 RTL_ROOT ?= .
@@ -37,7 +38,7 @@ FLOW_FILES := flow/setup.tcl flow/settings.tcl flow/lib/flow.tcl $(FUNC_SDC) $(L
 	$(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef tools/tools.mk
 stage_key = scripts/stage_key.py $(1) $(2) -- threads=$(THREADS)
 
-export PDK_ROOT THREADS PLATFORM_DIR
+export PDK_ROOT THREADS PLATFORM_DIR PLACE_SEED
 export BUILD_DIR := $(BUILD)
 export LAYOUT_SDC
 export NETLIST := $(BUILD)/synth/ananas_trg.v
@@ -80,7 +81,8 @@ $(BUILD)/pdn/ananas_trg.odb: $(BUILD)/pdn/key
 
 # Global placement and scan stitching
 $(BUILD)/gplace/key: $(BUILD)/pdn/ananas_trg.odb FORCE
-	@$(call stage_key,$@,$< flow/place_global.tcl flow/lib/scan.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
+	@$(call stage_key,$@,$< flow/place_global.tcl flow/lib/scan.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)" \
+		seed=$(PLACE_SEED)
 
 $(BUILD)/gplace/ananas_trg.odb: $(BUILD)/gplace/key
 	$(call pnr_run,flow/place_global.tcl) 2>&1 | tee $(BUILD)/gplace/gplace.log
@@ -94,7 +96,7 @@ $(BUILD)/place/ananas_trg.odb: $(BUILD)/place/key
 
 # Clock trees and post-tree repair
 $(BUILD)/cts/key: $(BUILD)/place/ananas_trg.odb FORCE
-	@$(call stage_key,$@,$< flow/cts.tcl flow/lib/clock.tcl flow/lib/ties.tcl scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
+	@$(call stage_key,$@,$< flow/cts.tcl flow/lib/clock.tcl flow/lib/ties.tcl flow/lib/ports.tcl scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
 
 $(BUILD)/cts/ananas_trg.odb: $(BUILD)/cts/key
 	$(call pnr_run,flow/cts.tcl) 2>&1 | tee $(BUILD)/cts/cts.log

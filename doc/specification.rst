@@ -417,7 +417,7 @@ Each macro keeps its Metal4 supply pins upright, so only R0 (pins south) and MX 
    * - 1
      - 0, 1
      - R0
-     - 90 um channel
+     - 110 um channel
    * - 2
      - 2, 3
      - MX
@@ -425,13 +425,13 @@ Each macro keeps its Metal4 supply pins upright, so only R0 (pins south) and MX 
    * - 3
      - 4, 5
      - R0
-     - 90 um channel
+     - 110 um channel
    * - 4
      - 6, 7
      - MX
      - logic
 
-The array spans x 717 to 2,108 um and y 656 to 1,735 um. Each channel serves four buffers and holds their write, address and capture registers and the delay cells on the SRAM inputs. The capture registers are fixed in the rows beside each SRAM's data pins, within 30 um, because a read leaves under a nanosecond of the period. The band map lies at y 525 to 644 um, flush with the east side of the west column, so that the column gap and the clock entry stay open.
+The array spans x 717 to 2,108 um and y 616 to 1,735 um. Each channel serves four buffers and holds their write, address and capture registers and the delay cells on the SRAM inputs. The capture registers are fixed in the rows beside each SRAM's data pins, within 30 um, because a read leaves under a nanosecond of the period. The band map lies at y 485 to 604 um, flush with the east side of the west column, so that the column gap and the clock entry stay open.
 
 Regions and pins
 ----------------
@@ -443,16 +443,41 @@ Regions and pins
      - Contents
      - Pins
    * - West, x 0 to 717 um
-     - pad receivers, majority, match and selection, strip input registers and the written bits
+     - pad receivers, majority, match and selection, strip input registers, and centroid units 0 and 2 (layers 0, 2, 4 and 6) between y 500 and 1,400 um
      - pad frames at y 40 to 480 um, strips of layers 0 to 3 at y 1,394 to 1,614 um and of layers 4 to 7 at y 814 to 1,034 um, beside the channel mouths
    * - South band, below the array
-     - fetch sequencer, APB slave and configuration
+     - fetch sequencer, APB slave, configuration, fit, and the written bits wherever the placer finds room
      - APB at x 1,480 to 2,120 um, resets, test and scan at x 1,000 to 1,260 um, ``clk`` at the middle of the south edge
    * - East, x 2,108 to 2,777 um
-     - centroid units at the channels' east mouths, the fit, window and output
+     - centroid units 1 and 3 (layers 1, 3, 5 and 7) between y 500 and 1,400 um, window and output
      - candidate at y 900 to 1,040 um
 
-The north edge has no pins, because the next copy of the block abuts it. Signals are routed on Metal1 to Metal5.
+The north edge has no pins, because the next copy of the block abuts it. Signals are routed on Metal1 to Metal5. Every port that still meets logic, or a cell farther than 100 um away, after hold repair gets a buffer beside its pin, because a long port wire makes the block's timing model wrong at that pin (see the integration notes, Views).
+
+Each centroid unit is kept in its region during global placement. A unit takes the read buses of one west-column or one east-column layer pair, so it sits on the side of the array that those buses leave by. Left free, the placer put units in the east ends of the channels or in the west mouth's path, and their read buses then crossed the mouths and the column gap (run record r07).
+
+Routing channels
+----------------
+
+Only Metal5 runs over the macros, so every wire that joins a cell in a channel to a cell outside enters through one of the channel's two mouths or through the column gap. The channels and the gap are sized from the wires that the global router counted across them, against the tracks that it offers, which are the layer's tracks less the derating of each layer (Metal3 keeps 70%, Metal4 and Metal5 95%, Metal2 50%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passage
+     - Wires across it
+     - Tracks offered
+   * - West mouth of the south channel, 90 um high
+     - about 385 (strip data of layers 5 and 7, write and read buses of layers 4 and 6, lookups of the written bits)
+     - 350 on Metal3 and Metal5 (3.9 a micron), less about 3 in every 7.2 um gcell at each strap-to-rail via stack
+   * - The same mouth at 110 um
+     - about 410
+     - 430, with no via stacks in the mouth
+   * - Column gap, 20 um wide
+     - 55 to 65 (fetch addresses and slot clears to both channels, the band map's first groups)
+     - 60 on Metal2 and Metal4
+
+The channels are therefore 110 um high, and the strap-to-rail via stacks, with their landing pads on Metal2 to Metal5, are left out of each channel's west mouth (150 um west of the array to 200 um east of its west side, and 60 um above and below the channel west of the array) and out of the column gap with 40 um on either side, from the band map to the north edge. Each stack blocks two or three horizontal tracks where it crosses a rail. The rails in those areas are fed from the stacks on either side, and the macros' own grids are kept. A 30 um column gap was tried and did not lower the overflow (run record r07).
 
 Power grid
 ----------

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] lib flow.tcl]
 source $flow_dir/lib/ties.tcl
 source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/ports.tcl
 source $flow_dir/../scripts/clock_report.tcl
 open_stage place
 set block [ord::get_db_block]
@@ -70,6 +71,10 @@ repair_timing -setup
 # Mend hold at both corners with a margin for the SRAMs' inputs
 repair_timing -hold -hold_margin $hold_margin
 share_tie_cells $tie_fanout $tie_span
+
+# Buffer every port that hold repair left meeting logic, beside its pin
+set count [buffer_bare_ports $port_buffer $port_buffer_inset * {}]
+puts "cts: $count ports buffered after hold repair"
 
 # Split any net that repair left over the fanout limit, the scan enable's tree included
 foreach item [fanout_violations $fanout_limit] {

@@ -63,7 +63,8 @@ set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
 set west_x [expr {$core_x + round($array_west / $site_width) * $site_width}]
 set east_x [expr {$west_x + $buffer_width + $column_gap}]
 set row_top [expr {$core_y + $core_height}]
-set row_gaps [list $channel_width $back_gap $channel_width 0]
+lassign $channel_widths north_channel south_channel
+set row_gaps [list $north_channel $back_gap $south_channel 0]
 set row_orients {R0 MX R0 MX}
 set channels {}
 for {set row 0} {$row < 4} {incr row} {
@@ -73,7 +74,7 @@ for {set row 0} {$row < 4} {incr row} {
             -location [list $x $y] -orientation [lindex $row_orients $row]
     }
     set row_top [expr {$y - [lindex $row_gaps $row]}]
-    if {[lindex $row_gaps $row] == $channel_width} { lappend channels [list $row_top $y] }
+    if {$row in {0 2}} { lappend channels [list $row_top $y] }
 }
 
 # Put the band map flush with the west column's east side
@@ -100,7 +101,7 @@ foreach row [$block getRows] {
 }
 
 # Thin out the gap between the backs of the middle rows
-set back_south [expr {$core_y + $core_height - 2 * $buffer_height - $channel_width - $back_gap}]
+set back_south [expr {$core_y + $core_height - 2 * $buffer_height - $north_channel - $back_gap}]
 create_blockage -region [list $west_x $back_south [expr {$east_x + $buffer_width}] [expr {$back_south + $back_gap}]] \
     -max_density $gap_blockage_density
 

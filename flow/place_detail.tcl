@@ -15,8 +15,8 @@ estimate_parasitics -placement
 repair_timing -setup
 share_tie_cells $tie_fanout $tie_span
 
-# Buffer the ports that would still meet logic at the end, beside their pins
-set count [buffer_bare_ports $port_buffer $port_buffer_inset $port_buffer_buses $port_buffer_bits]
+# Buffer the APB, reset and scan output ports beside their pins
+set count [buffer_bare_ports $port_buffer $port_buffer_inset $port_buffer_buses {}]
 puts "place: $count ports buffered, [llength [bare_ports]] left to hold repair"
 detailed_placement
 check_placement

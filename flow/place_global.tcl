@@ -4,8 +4,30 @@ source [file join [file dirname [info script]] lib flow.tcl]
 source $flow_dir/lib/scan.tcl
 open_stage pdn
 
+# Keep each centroid unit beside the channel mouths that its layers' read buses leave by, the west
+# column's units west of the array and the east column's east of it. Left to the placer, units filled the
+# channels' east ends or sat in the south band, and drew their read buses through the mouths and the gap.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach {name box pattern} $unit_regions {
+    set region [odb::dbRegion_create $block $name]
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {[$core xMin] + round($x0 * $dbu)}] [expr {[$core yMin] + round($y0 * $dbu)}] \
+        [expr {[$core xMin] + round($x1 * $dbu)}] [expr {[$core yMin] + round($y1 * $dbu)}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            $region addInst $inst
+            incr count
+        }
+    }
+    puts "gplace: $count cells kept in region $name"
+}
+
 # Place for timing, with the ports' budgets against an estimated tree
-global_placement -timing_driven -density $place_density
+set seed [expr {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne "" ? $::env(PLACE_SEED) : $place_seed}]
+global_placement -timing_driven -density $place_density -random_seed $seed
 
 # Stitch the chains by where the flops landed
 stitch_scan_chains clk $scan_chains_core apb_clk $scan_chains_apb

@@ -29,12 +29,12 @@ set utilization_max(final) 54.0
 
 # Charge buffer array, from the core's south-west corner
 set array_west 717.0
-set channel_width 90.0
+set channel_widths {110.0 110.0}
 set back_gap 20.0
 set column_gap 20.0
 
 # Band map, flush with the east side of the array's west column
-set band_map_south 525.0
+set band_map_south 485.0
 
 # Keep-outs
 set macro_halo 5.0
@@ -62,25 +62,29 @@ set top_strap_offset 18.9
 set macro_strap_width 3.0
 set macro_strap(2p) {60.0 50.0 22.0}
 set macro_strap(1p) {50.0 40.0 17.0}
+set via_free_mouth {150.0 200.0}
+set via_free_gap 40.0
+set via_free_rise 60.0
 
 # Placement
 set place_density 0.60
+set place_seed 1
+set unit_regions {
+    centroid_west {100.0 500.0 705.0 1400.0} {^u_centroid\W*[02]\W}
+    centroid_east {2120.0 500.0 2770.0 1400.0} {^u_centroid\W*[13]\W}
+}
 set tie_fanout 8
 set tie_span 40.0
 set scan_chains_core 7
 set scan_chains_apb 1
-set port_buffer sg13g2_buf_2
+set port_buffer sg13g2_buf_4
 set port_buffer_inset 2.0
+set port_buffer_reach 100.0
 
-# Ports that the finished layout left without a buffer, where hold repair buffers the rest. Buffering
-# every port at placement overfilled the south channel's west mouth.
+# Ports buffered at placement. Hold repair after the tree buffers most strip and pad inputs, and the tree
+# stage then buffers whatever port it left bare. Buffering every port at placement overfilled the south
+# channel's west mouth.
 set port_buffer_buses {apb_* rst_n scan_out*}
-set port_buffer_bits {
-    strip_charge[93] strip_charge[94] strip_charge[126] strip_charge[130] strip_charge[133] strip_charge[135]
-    strip_charge[170] strip_charge[171] strip_charge[172] strip_charge[173] strip_charge[175] strip_charge[179]
-    strip_charge[180] strip_charge[181] strip_charge[183] strip_charge[184] strip_charge[185] strip_charge[187]
-    strip_group[35] strip_group[41]
-}
 
 # Clock tree
 set clock_cluster_size 8
@@ -99,9 +103,10 @@ set fanout_limit 8
 set fanout_buffer sg13g2_buf_4
 
 # Routing stage
-# Global routing still overfills a few gcells at the south channel's west mouth and in the column gap, by
-# under 10% of their derated capacity, which detailed routing absorbs. More than this stops the stage.
-set overflow_limit 400
+# Global routing still overfills a few gcells at the south channel's west mouth and at the column gap's
+# ends, by one or two tracks each (50 tracks in all on the pinned seed, run record r07), which detailed
+# routing absorbs. More than this stops the stage.
+set overflow_limit 100
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

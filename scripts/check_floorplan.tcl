@@ -62,7 +62,7 @@ if {[dict size $charge_buffers] == 8 && $band_map ne ""} {
     set site_width 0.48
     set west [expr {[microns [$core xMin]] + round($array_west / $site_width) * $site_width}]
     set top [microns [$core yMax]]
-    set gaps [list $channel_width $back_gap $channel_width 0]
+    set gaps [list [lindex $channel_widths 0] $back_gap [lindex $channel_widths 1] 0]
     set orients {R0 MX R0 MX}
     for {set row 0} {$row < 4} {incr row} {
         set y [expr {$top - $height}]

@@ -9,20 +9,27 @@ proc is_buffer_master {master} {
     return $::buffer_master($name)
 }
 
-# Signal ports, clocks aside, whose net meets a cell other than a buffer, an inverter or a diode
+# Signal ports, clocks aside, whose net meets a cell other than a buffer, an inverter or a diode, and inputs
+# whose net meets any cell farther than the reach from the pin. A long unbuffered input wire makes the
+# block's timing model wrong, because the model shows the whole wire as one pin capacitance.
 proc bare_ports {} {
+    set block [ord::get_db_block]
+    set reach [expr {round($::port_buffer_reach * [$block getDbUnitsPerMicron])}]
     set clock_ports {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] { dict set clock_ports [get_full_name $source] 1 }
     }
     set found {}
-    foreach port [[ord::get_db_block] getBTerms] {
+    foreach port [$block getBTerms] {
         set net [$port getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
         if {[dict exists $clock_ports [$port getName]]} continue
+        set pin [$port getBBox]
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
-            if {[string match *ANTENNACELL [$master getType]] || [is_buffer_master $master]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set near [expr {[$port getIoType] ne "INPUT" || abs($x - [$pin xMin]) + abs($y - [$pin yMin]) <= $reach}]
+            if {[string match *ANTENNACELL [$master getType]] || ([is_buffer_master $master] && $near)} continue
             lappend found $port
             break
         }
