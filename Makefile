@@ -3,6 +3,7 @@
 VARIANT ?= base
 THREADS ?= 8
 PLACE_SEED ?=
+PIN_PLACEMENT ?= flow/pins.tcl
 CENTROID_UNITS ?=
 RTL_LIST ?= rtl/files.f
 RTL_ROOT ?= .
@@ -19,7 +20,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn gplace place cts route final gds views signoff ci-flow check-flow check-floorplan check-floorplan-place check-floorplan-selftest check-flow-selftest check-flow-final picture clean FORCE
+.PHONY: synth floorplan pdn gplace place cts route final gds views signoff pins ci-flow check-flow check-floorplan check-floorplan-place check-floorplan-selftest check-flow-selftest check-flow-final picture clean FORCE
 
 # Revision
 FIT_QUALITY_base := 0
@@ -38,7 +39,7 @@ FLOW_FILES := flow/setup.tcl flow/settings.tcl flow/lib/flow.tcl $(FUNC_SDC) $(L
 	$(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef tools/tools.mk
 stage_key = scripts/stage_key.py $(1) $(2) -- threads=$(THREADS)
 
-export PDK_ROOT THREADS PLATFORM_DIR PLACE_SEED
+export PDK_ROOT THREADS PLATFORM_DIR PLACE_SEED PIN_PLACEMENT
 export BUILD_DIR := $(BUILD)
 export LAYOUT_SDC
 export NETLIST := $(BUILD)/synth/ananas_trg.v
@@ -67,7 +68,8 @@ $(BUILD)/synth/ananas_trg.v: $(BUILD)/synth/key
 
 # Floorplan, macros, pins and scan flops
 $(BUILD)/floorplan/key: $(BUILD)/synth/ananas_trg.v FORCE
-	@$(call stage_key,$@,$< flow/floorplan.tcl flow/lib/scan.tcl flow/lib/views.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
+	@$(call stage_key,$@,$< flow/floorplan.tcl flow/lib/scan.tcl flow/lib/views.tcl $(PIN_PLACEMENT) $(FLOW_FILES)) \
+		"layout=$(PNR_VERSION)" "pins=$(PIN_PLACEMENT)"
 
 $(BUILD)/floorplan/ananas_trg.odb: $(BUILD)/floorplan/key
 	$(call pnr_run,flow/floorplan.tcl) 2>&1 | tee $(BUILD)/floorplan/floorplan.log
@@ -239,6 +241,13 @@ check-flow-selftest: $(CHECK_DEF)
 		fi; \
 		grep "^FAIL $$item:" $$name.log | cut -c 1-200 || { echo "selftest: $$case did not fail on '$$item'"; exit 1; }; \
 	done; echo "selftest: every bad constraint case was caught"
+
+# Pin placement of both revisions, made again from a base layout whose pins are placed by region
+PINS_BUILD ?= build/pins
+pins:
+	$(MAKE) final VARIANT=base BUILD=$(PINS_BUILD) PIN_PLACEMENT=
+	scripts/write_pin_placement.py $(PINS_BUILD)/final/ananas_trg.def \
+		"the routed base layout of commit $$(git rev-parse --short HEAD)" flow/pins.tcl
 
 # Picture of a placed stage
 PICTURE_STAGE ?= place

@@ -114,34 +114,41 @@ foreach channel $channels {
         [expr {$west_x + $mouth_reach}] [expr {$high - $capture_band}]] -max_density $mouth_density
 }
 
-# Put the core clock in the middle of the south edge
-place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+# Take the pins from the committed pin placement, which both revisions share, or place them by region when
+# it is being made again (PIN_PLACEMENT empty)
+if {$::env(PIN_PLACEMENT) ne ""} {
+    source $::env(PIN_PLACEMENT)
+    puts "floorplan: pins from $::env(PIN_PLACEMENT)"
+} else {
+    # Put the core clock in the middle of the south edge
+    place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 
-# Keep each interface on its own edge
-proc pin_region {key} {
-    lassign $::pin_region($key) edge low high
-    set offset [expr {$edge in {left right} ? $::core_margin_y : $::core_margin_x}]
-    return "$edge:[expr {$low + $offset}]-[expr {$high + $offset}]"
-}
-proc strip_ports {layers} {
-    set names {}
-    foreach layer $layers {
-        lappend names "strip_valid\[$layer\]"
-        foreach {bus width} {strip_group 7 strip_charge 24 strip_bcid 12} {
-            for {set bit [expr {$width * $layer}]} {$bit < $width * ($layer + 1)} {incr bit} {
-                lappend names "$bus\[$bit\]"
+    # Keep each interface on its own edge
+    proc pin_region {key} {
+        lassign $::pin_region($key) edge low high
+        set offset [expr {$edge in {left right} ? $::core_margin_y : $::core_margin_x}]
+        return "$edge:[expr {$low + $offset}]-[expr {$high + $offset}]"
+    }
+    proc strip_ports {layers} {
+        set names {}
+        foreach layer $layers {
+            lappend names "strip_valid\[$layer\]"
+            foreach {bus width} {strip_group 7 strip_charge 24 strip_bcid 12} {
+                for {set bit [expr {$width * $layer}]} {$bit < $width * ($layer + 1)} {incr bit} {
+                    lappend names "$bus\[$bit\]"
+                }
             }
         }
+        return $names
     }
-    return $names
+    set_io_pin_constraint -pin_names [get_ports {pad_data[*] pad_valid[*] pad_sof}] -region [pin_region pad]
+    set_io_pin_constraint -pin_names [get_ports [strip_ports {0 1 2 3}]] -region [pin_region strip_north]
+    set_io_pin_constraint -pin_names [get_ports [strip_ports {4 5 6 7}]] -region [pin_region strip_south]
+    set_io_pin_constraint -pin_names [get_ports {cand_*}] -region [pin_region cand]
+    set_io_pin_constraint -pin_names [get_ports {apb_*}] -region [pin_region apb]
+    set_io_pin_constraint -pin_names [get_ports {rst_n test_mode scan_*}] -region [pin_region test]
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 }
-set_io_pin_constraint -pin_names [get_ports {pad_data[*] pad_valid[*] pad_sof}] -region [pin_region pad]
-set_io_pin_constraint -pin_names [get_ports [strip_ports {0 1 2 3}]] -region [pin_region strip_north]
-set_io_pin_constraint -pin_names [get_ports [strip_ports {4 5 6 7}]] -region [pin_region strip_south]
-set_io_pin_constraint -pin_names [get_ports {cand_*}] -region [pin_region cand]
-set_io_pin_constraint -pin_names [get_ports {apb_*}] -region [pin_region apb]
-set_io_pin_constraint -pin_names [get_ports {rst_n test_mode scan_*}] -region [pin_region test]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 # Swap in scan flops before the grid is built
 replace_scan_flops
