@@ -155,10 +155,17 @@ $(VIEWS)/ananas_trg.gds: $(BUILD)/final/ananas_trg.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/ananas_trg.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ananas_trg.$(corner).spef) &: \
-		$(BUILD)/final/ananas_trg.odb flow/views.tcl flow/settings.tcl
+$(VIEWS)/ananas_trg.lef: $(BUILD)/final/ananas_trg.odb flow/views.tcl flow/lib/corners.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS)
 	$(call views_run,abstract,,abstract)
+
+# Parasitics come from OpenROAD's extraction, as sign-off's do. The router's own extraction of the same
+# layout gave about a quarter of their total net resistance.
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ananas_trg.$(corner).spef) &: $(BUILD)/final/ananas_trg.def \
+		flow/extract.tcl flow/lib/views.tcl flow/lib/corners.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS)
+	VIEWS_DIR=$(VIEWS) $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(VIEWS)/extract.log 2>&1 \
+		|| { tail -n 20 $(VIEWS)/extract.log; exit 1; }
 
 # The timing models are written from the functional constraints without the board's driving cell,
 # which the model would otherwise count into every arc
@@ -166,10 +173,11 @@ $(VIEWS)/model.sdc: $(FUNC_SDC)
 	@mkdir -p $(VIEWS)
 	sed -e '/^set_driving_cell/d' $< > $@
 
-$(VIEWS)/ananas_trg_%.lib: $(VIEWS)/ananas_trg.%.spef $(VIEWS)/model.sdc flow/views.tcl
+$(VIEWS)/ananas_trg_%.lib: $(VIEWS)/ananas_trg.%.spef $(VIEWS)/model.sdc flow/views.tcl flow/lib/corners.tcl
 	$(call views_run,model,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS)/model.sdc,model_$*)
 
-$(VIEWS)/ananas_trg.%.sdc: constraints/ananas_trg.%.sdc $(VIEWS)/ananas_trg.typ.spef flow/views.tcl
+$(VIEWS)/ananas_trg.%.sdc: constraints/ananas_trg.%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ananas_trg.$(corner).spef) \
+		flow/views.tcl flow/lib/corners.tcl
 	$(call views_run,sdc,VIEWS_MODE=$* VIEWS_SDC=$<,sdc_$*)
 
 # Sign-off of the final layout, then the project's own sign-off scripts as make targets
