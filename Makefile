@@ -18,7 +18,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn gplace place cts route final gds views signoff ci-flow check-flow check-floorplan check-floorplan-place check-floorplan-selftest check-flow-selftest check-flow-final picture clean FORCE
+.PHONY: synth floorplan pdn gplace place cts route final gds views check-views check-views-sessions signoff ci-flow check-flow check-floorplan check-floorplan-place check-floorplan-selftest check-flow-selftest check-flow-final picture clean FORCE
 
 # Revision
 FIT_QUALITY_base := 0
@@ -180,10 +180,60 @@ $(VIEWS)/ananas_trg.%.sdc: constraints/ananas_trg.%.sdc $(foreach corner,$(VIEW_
 		flow/views.tcl flow/lib/corners.tcl
 	$(call views_run,sdc,VIEWS_MODE=$* VIEWS_SDC=$<,sdc_$*)
 
+# Check that each view is read by its consumer and times as sign-off does. It needs sign-off's report of
+# the same layout, from make signoff or a run of its timing alone.
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+CHECK_VIEWS_DIR ?= $(VIEWS)
+CHECK_VIEWS_OUT ?= $(BUILD)/check_views
+CHECK_VIEWS_ONLY ?=
+STA ?= sta
+check_views_groups = $(or $(CHECK_VIEWS_ONLY),files report sdc read timing liberty)
+check_views_args = --views $(CHECK_VIEWS_DIR) --out $(CHECK_VIEWS_OUT) --report $(SIGNOFF_REPORT) \
+	--layout $(BUILD)/final/ananas_trg.def --files "$(notdir $(VIEW_FILES))" --only "$(check_views_groups)"
+CHECK_VIEWS_SESSIONS = $(if $(filter read,$(check_views_groups)),$(CHECK_VIEWS_OUT)/read.log) \
+	$(if $(filter timing,$(check_views_groups)),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+		$(CHECK_VIEWS_OUT)/timing_$(mode)_$(corner).txt))) \
+	$(if $(filter liberty,$(check_views_groups)),$(foreach corner,$(VIEW_CORNERS),\
+		$(CHECK_VIEWS_OUT)/flat_$(corner).txt $(CHECK_VIEWS_OUT)/model_$(corner).txt))
+
+# Static timing of one corner: extra libraries, netlist, top, parasitics, constraints, port slacks, output
+check_views_timing = TIMING_CORNER=$(1) TIMING_LIBS="$(2)" TIMING_NETLIST=$(3) TIMING_TOP=$(4) TIMING_SPEF=$(5) \
+	TIMING_SDC=$(6) TIMING_PORTS=$(7) TIMING_OUT=$(8) timeout 1200 $(STA) -no_splash -exit scripts/view_timing.tcl \
+	> $(basename $(8)).log 2>&1 || { tail -n 5 $(basename $(8)).log; echo "check-views: $(notdir $(8)) not written"; exit 1; }
+
+check-views:
+	@rm -rf $(CHECK_VIEWS_OUT) && mkdir -p $(CHECK_VIEWS_OUT)
+	@echo "check-views: views in $(CHECK_VIEWS_DIR), sign-off's report $(SIGNOFF_REPORT), checks: $(check_views_groups)"
+	@scripts/check_views.py prepare $(check_views_args)
+	@start=$$SECONDS; $(MAKE) --no-print-directory -k -j $(THREADS) check-views-sessions || true; \
+		echo "check-views: sessions done in $$((SECONDS - start)) s"
+	@scripts/check_views.py compare $(check_views_args)
+
+check-views-sessions: $(CHECK_VIEWS_SESSIONS)
+
+$(CHECK_VIEWS_OUT)/read.log:
+	@echo "check-views: reading the abstract and the timing models in the router"
+	@CHECK_VIEWS_DIR=$(CHECK_VIEWS_DIR) CHECK_VIEWS_OUT=$(CHECK_VIEWS_OUT) CHECK_VIEWS_DEF=$(BUILD)/final/ananas_trg.def \
+		timeout 600 $(call pnr_run,scripts/read_views.tcl) > $@ 2>&1 || echo "check-views: the router stopped, see $@"
+
+$(CHECK_VIEWS_OUT)/timing_%.txt: mode = $(firstword $(subst _, ,$*))
+$(CHECK_VIEWS_OUT)/timing_%.txt: corner = $(lastword $(subst _, ,$*))
+$(CHECK_VIEWS_OUT)/timing_%.txt:
+	@echo "check-views: timing the views in mode $(mode) at corner $(corner)"
+	@$(call check_views_timing,$(corner),,$(CHECK_VIEWS_DIR)/ananas_trg.v,ananas_trg,$(CHECK_VIEWS_DIR)/ananas_trg.$(corner).spef,$(CHECK_VIEWS_DIR)/ananas_trg.$(mode).sdc,0,$@)
+
+$(CHECK_VIEWS_OUT)/flat_%.txt:
+	@echo "check-views: port slacks of the flat netlist at corner $*"
+	@$(call check_views_timing,$*,,$(CHECK_VIEWS_DIR)/ananas_trg.v,ananas_trg,$(CHECK_VIEWS_DIR)/ananas_trg.$*.spef,$(CHECK_VIEWS_OUT)/port.sdc,1,$@)
+
+$(CHECK_VIEWS_OUT)/model_%.txt:
+	@echo "check-views: port slacks through the timing model at corner $*"
+	@$(call check_views_timing,$*,$(CHECK_VIEWS_DIR)/ananas_trg_$*.lib,$(CHECK_VIEWS_OUT)/wrapper.v,ananas_trg_top,,$(CHECK_VIEWS_OUT)/port.sdc,1,$@)
+
 # Sign-off of the final layout, then the project's own sign-off scripts as make targets
 SIGNOFF_OUT ?= build/signoff/ananas_trg-$(VARIANT)
 SIGNOFF_ARGS ?=
-SIGNOFF_SCRIPTS ?= check-floorplan-place check-flow-final $(if $(wildcard tools/checks.mk),scan-sim reset-x)
+SIGNOFF_SCRIPTS ?= check-floorplan-place check-flow-final check-views $(if $(wildcard tools/checks.mk),scan-sim reset-x)
 signoff: $(BUILD)/final/ananas_trg.gds $(BUILD)/final/ananas_trg.v $(BUILD)/synth/ananas_trg.v views
 	$(MAKE) picture PICTURE_STAGE=final
 	status=0; \
