@@ -18,7 +18,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn gplace place cts route final gds views check-views check-views-sessions signoff ci-flow check-flow check-floorplan check-floorplan-place check-floorplan-selftest check-flow-selftest check-flow-final picture clean FORCE
+.PHONY: synth floorplan pdn gplace place cts route final gds views check-views check-views-sessions check-views-selftest signoff ci-flow check-flow check-floorplan check-floorplan-place check-floorplan-selftest check-flow-selftest check-flow-final picture clean FORCE
 
 # Revision
 FIT_QUALITY_base := 0
@@ -229,6 +229,10 @@ $(CHECK_VIEWS_OUT)/flat_%.txt:
 $(CHECK_VIEWS_OUT)/model_%.txt:
 	@echo "check-views: port slacks through the timing model at corner $*"
 	@$(call check_views_timing,$*,$(CHECK_VIEWS_DIR)/ananas_trg_$*.lib,$(CHECK_VIEWS_OUT)/wrapper.v,ananas_trg_top,,$(CHECK_VIEWS_OUT)/port.sdc,1,$@)
+
+# The view check must fail on each bad view, on the item that the case names
+check-views-selftest:
+	@MAKE="$(MAKE)" scripts/check_views_selftest.sh $(VIEWS) $(BUILD)/check_views_selftest $(SIGNOFF_REPORT)
 
 # Sign-off of the final layout, then the project's own sign-off scripts as make targets
 SIGNOFF_OUT ?= build/signoff/ananas_trg-$(VARIANT)
