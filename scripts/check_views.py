@@ -143,6 +143,12 @@ def timing_file(path):
     ended = False
     if not os.path.exists(path):
         return None, None, "missing"
+
+    # A warning of the timer may mean that a view was misread
+    log = os.path.splitext(path)[0] + ".log"
+    warnings = [line for line in open(log) if re.match(r"(Warning|Error|Critical)", line)] if os.path.exists(log) else []
+    if warnings:
+        return None, None, "%d warnings in %s, first: %s" % (len(warnings), log, warnings[0].strip()[:100])
     with open(path) as stream:
         for line in stream:
             words = line.split()

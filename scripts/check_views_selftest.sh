@@ -66,6 +66,11 @@ rm "$work/liberty_slow_as_fast/views/ananas_trg_fast.lib"
 cp "$views/ananas_trg_slow.lib" "$work/liberty_slow_as_fast/views/ananas_trg_fast.lib"
 expect liberty_slow_as_fast liberty "liberty fast" "apb_prdata[0] setup"
 
+# A fast model whose first table template lost its index points
+new_case liberty_bad_table
+change liberty_bad_table ananas_trg_fast.lib sed -e '0,/index_1("[^"]*")/s//index_1("0")/'
+expect liberty_bad_table liberty "liberty fast" "warnings in"
+
 # No abstract
 new_case lef_missing
 rm "$work/lef_missing/views/ananas_trg.lef"

@@ -8,6 +8,11 @@ proc result {item ok text} {
     puts "[expr {$ok ? "PASS" : "FAIL"}] $item: $text"
 }
 
+# Count of a list, with its first names
+proc few {names} {
+    expr {[llength $names] ? "[llength $names] ([join [lrange $names 0 4] {, }])" : 0}
+}
+
 # Ports of the view netlist, one bit a line
 set ports {}
 set channel [open $out/ports.txt]
@@ -63,8 +68,8 @@ if {$master eq "NULL"} {
         set name
     }]
     result "lef pins" [expr {![llength $missing] && ![llength $extra] && ![llength $turned] && ![llength $bare]}] \
-        "[dict size $signals] signal pins; missing [llength $missing] [lrange $missing 0 4], extra [llength $extra]\
-        [lrange $extra 0 4], other direction [llength $turned] [lrange $turned 0 4], without shapes [llength $bare]"
+        "[dict size $signals] signal pins; missing [few $missing], extra [few $extra],\
+        other direction [few $turned], without shapes [few $bare]"
     result "lef supplies" [expr {[lsort $supplies] eq {VDD VSS}}] "supply pins [lsort $supplies]"
 }
 
@@ -88,7 +93,7 @@ foreach cell $cells {
     }]
     set extra [lmap name [dict keys $pins] { if {[dict exists $ports $name]} continue; set name }]
     result "liberty pins [get_full_name $cell]" [expr {![llength $wrong] && ![llength $extra]}] \
-        "[dict size $pins] pins; missing or other direction [llength $wrong] [lrange $wrong 0 4], extra [llength $extra]"
+        "[dict size $pins] pins; missing or other direction [few $wrong], extra [few $extra]"
 }
 
 # Place the block in a top of its own, as the chip will
