@@ -70,9 +70,10 @@ switch $step {
         set library ananas_trg_$corner_suffix($corner)
         write_timing_model -library_name $library -cell_name ananas_trg $model
 
-        # The resets are bounded by set_max_delay -ignore_clock_latency, which a check arc can't carry: their
-        # arcs above subtract the clock latency, 1.7 ns at slow. Take their arcs from ideal clocks instead, so
-        # that the same bound at the chip gives the flat slack, and a clocked check errs on the safe side.
+        # The resets are bounded by set_max_delay -ignore_clock_latency, which a check arc can't carry, so
+        # their arcs above subtract the clock latency (1.7 ns at slow). Take their arcs from ideal clocks
+        # instead, so that the same bound at the chip gives nearly the flat slack and a clocked check errs on
+        # the safe side.
         unset_propagated_clock [all_clocks]
         set ideal $views/ananas_trg_$corner.ideal.lib
         write_timing_model -library_name $library -cell_name ananas_trg $ideal
