@@ -20,7 +20,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn gplace place cts route final gds views check-views check-views-sessions check-views-selftest signoff pins ci-flow check-flow check-floorplan check-floorplan-place check-floorplan-selftest check-flow-selftest check-flow-final picture clean FORCE
+.PHONY: synth floorplan pdn gplace place cts route final gds views check-views check-views-sessions check-views-selftest signoff signoff-variant pins ci-flow check-flow check-floorplan check-floorplan-place check-floorplan-selftest check-flow-selftest check-flow-final picture clean FORCE
 
 # Revision
 FIT_QUALITY_base := 0
@@ -242,10 +242,20 @@ check-views-selftest:
 SIGNOFF_OUT ?= build/signoff/ananas_trg-$(VARIANT)
 SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS ?= check-floorplan-place check-flow-final check-views $(if $(wildcard tools/checks.mk),scan-sim reset-x)
-signoff: $(BUILD)/final/ananas_trg.gds $(BUILD)/final/ananas_trg.v $(BUILD)/synth/ananas_trg.v views
+signoff:
+	status=0; \
+	$(MAKE) signoff-variant VARIANT=base || status=1; \
+	$(MAKE) signoff-variant VARIANT=final || status=1; \
+	exit $$status
+
+# Sign-off of one revision. The final revision is compared with the routed base layout.
+SIGNOFF_CONFIG_base := signoff/ananas_trg.toml
+SIGNOFF_CONFIG_final := signoff/ananas_trg.final.toml
+signoff-variant: $(BUILD)/final/ananas_trg.gds $(BUILD)/final/ananas_trg.v $(BUILD)/synth/ananas_trg.v views
+	$(if $(filter final,$(VARIANT)),$(MAKE) final VARIANT=base)
 	$(MAKE) picture PICTURE_STAGE=final
 	status=0; \
-	signoff run signoff/ananas_trg.toml -D variant=$(VARIANT) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) \
+	signoff run $(SIGNOFF_CONFIG_$(VARIANT)) -D variant=$(VARIANT) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) \
 		$(SIGNOFF_ARGS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || status=1; done; \
 	exit $$status
