@@ -238,6 +238,32 @@ check-flow-selftest: $(CHECK_DEF)
 		grep "^FAIL $$item:" $$name.log | cut -c 1-200 || { echo "selftest: $$case did not fail on '$$item'"; exit 1; }; \
 	done; echo "selftest: every bad constraint case was caught"
 
+# Strict antenna check of the final GDS, on a deck derived from the kit's antenna deck at run time
+ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ANTENNA_THREADS ?= 1
+ANTENNA_DIR = $(BUILD)/antenna
+ANTENNA_SELFTEST_DIR = $(BUILD)/antenna_selftest
+STDCELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+antenna_strict = $(ANTENNA_PYTHON) scripts/antenna_strict.py --threads $(ANTENNA_THREADS) --out $(1) --gds $(2) --top $(3)
+
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict: $(BUILD)/final/ananas_trg.gds $(BUILD)/final/ananas_trg.def
+	@mkdir -p $(ANTENNA_DIR)
+	$(call antenna_strict,$(ANTENNA_DIR),$<,ananas_trg) --def $(BUILD)/final/ananas_trg.def 2>&1 | tee $(ANTENNA_DIR)/check.log
+
+# The strict check must fail on a gate whose driver only Metal3 joins, and let its twin joined on Metal2 pass
+antenna-strict-selftest:
+	@mkdir -p $(ANTENNA_SELFTEST_DIR)
+	$(ANTENNA_PYTHON) scripts/antenna_bad_layout.py drawn $(STDCELL_GDS) $(ANTENNA_SELFTEST_DIR)/antenna_bad.gds antenna_bad
+	@log=$(ANTENNA_SELFTEST_DIR)/check.log; figures=$(ANTENNA_SELFTEST_DIR)/antenna_strict.figures; \
+	echo "selftest: antenna_bad.gds must fail the strict antenna check on Metal2 above 220"; \
+	if $(call antenna_strict,$(ANTENNA_SELFTEST_DIR),$(ANTENNA_SELFTEST_DIR)/antenna_bad.gds,antenna_bad) > $$log 2>&1; then \
+		cat $$log; echo "selftest: antenna_bad.gds passed the check"; exit 1; \
+	fi; \
+	grep '^FAIL antenna-strict: Ant.b_Metal2 ratio' $$log || { cat $$log; echo "selftest: no Metal2 failure above 220"; exit 1; }; \
+	grep -qx 'antenna_nets 1' $$figures || { cat $$log; echo "selftest: the net joined on Metal2 was flagged too"; exit 1; }; \
+	echo "selftest: the unprotected gate was caught and its protected twin passed"
+
 # Picture of a placed stage
 PICTURE_STAGE ?= place
 picture: $(BUILD)/$(PICTURE_STAGE)/ananas_trg.odb

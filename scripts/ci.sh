@@ -80,6 +80,9 @@ step floorplan make check-floorplan VARIANT=$variant CHECK_STAGE=gplace
 step floorplan_selftest make check-floorplan-selftest VARIANT=$variant
 step flow_selftest make check-flow-selftest VARIANT=$variant THREADS=$threads
 
+# Show that the strict antenna check fails on a gate whose driver only a higher metal joins
+step antenna_selftest make antenna-strict-selftest VARIANT=$variant
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
