@@ -175,7 +175,7 @@ $(VIEWS)/ananas_trg.%.sdc: constraints/ananas_trg.%.sdc $(VIEWS)/ananas_trg.typ.
 # Sign-off of the final layout, then the project's own sign-off scripts as make targets
 SIGNOFF_OUT ?= build/signoff/ananas_trg-$(VARIANT)
 SIGNOFF_ARGS ?=
-SIGNOFF_SCRIPTS ?= check-floorplan-place check-flow-final $(if $(wildcard tools/checks.mk),scan-sim reset-x)
+SIGNOFF_SCRIPTS ?= check-floorplan-place check-flow-final antenna-strict $(if $(wildcard tools/checks.mk),scan-sim reset-x)
 signoff: $(BUILD)/final/ananas_trg.gds $(BUILD)/final/ananas_trg.v $(BUILD)/synth/ananas_trg.v views
 	$(MAKE) picture PICTURE_STAGE=final
 	status=0; \
