@@ -52,7 +52,7 @@ def fail(message):
     sys.exit(1)
 
 
-def derive_deck(kit_deck, deck):
+def derive_deck(kit_deck, deck, floor):
     say(f"deriving the strict deck from {kit_deck}")
     if not os.path.isfile(kit_deck):
         fail(f"the kit's deck {kit_deck} is missing")
@@ -65,6 +65,13 @@ def derive_deck(kit_deck, deck):
         if count != 1:
             fail(f"deck not derived: the {name} edit matched {count} times in {kit_deck}, not once")
         say(f"edit '{name}' applied")
+
+    # Report nets from a fraction of the limits without a diode, so that near misses show too
+    if floor < 1:
+        text, count = re.subn(r"value\('#\{ratio\}'\) >= #\{ant_[bd]_ratio\}", lambda match: f"{match.group(0)} * {floor}", text)
+        if count != 2:
+            fail(f"deck not derived: the report floor edit matched {count} times in {kit_deck}, not twice")
+        say(f"nets reported from {floor:g} times their limit")
 
     # Point the rule values at the kit's own folder, since the derived deck lies elsewhere
     folder = os.path.dirname(os.path.abspath(kit_deck))
@@ -303,6 +310,7 @@ def main():
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=5400, help="seconds that the deck may take")
     parser.add_argument("--margin", type=float, default=1.1, help="ratio over the limit that may stand")
+    parser.add_argument("--floor", type=float, default=0.5, help="fraction of the limit from which nets are listed")
     arguments = parser.parse_args()
 
     out = arguments.out
@@ -313,7 +321,7 @@ def main():
     if os.path.exists(figures):
         os.remove(figures)
 
-    derive_deck(arguments.kit, deck)
+    derive_deck(arguments.kit, deck, arguments.floor)
     seconds = run_deck(arguments.klayout, deck, arguments.gds, arguments.top, report,
                        os.path.join(out, "antenna_strict.log"), arguments.threads, arguments.timeout)
     items = read_report(report, arguments.top)
@@ -332,6 +340,7 @@ def main():
         name_gates(arguments.gds, arguments.top, arguments.def_file, nets)
 
     # Judge every net by its worst ratio over the metal and the via limits
+    margin = arguments.margin
     failures = []
     rows = []
     for net in nets:
@@ -339,21 +348,28 @@ def main():
             ratio, category, limit = net[kind]
             if category is None:
                 continue
-            over = ratio > arguments.margin * limit
             places = sorted({describe(place) for place in net["places"]})
-            rows.append((ratio / limit, ratio, category, limit, over, places))
-            if over:
-                failures.append(f"{category} ratio {ratio:.1f} above {arguments.margin * limit:.0f} on {places[0]}")
+            verdict = "FAIL" if ratio > margin * limit else "stands" if ratio >= limit else "below"
+            rows.append((ratio / limit, ratio, category, limit, verdict, places))
+            if verdict == "FAIL":
+                failures.append(f"{category} ratio {ratio:.1f} above {margin * limit:.0f} on {places[0]}")
     rows.sort(key=lambda row: -row[0])
+
+    # List every net at or over its limit, and the worst ten below it
+    below = 0
     if rows:
         say(f"{'ratio':>8}  {'limit':>6}  {'rule':<16} {'verdict':<8} where")
-        for _, ratio, category, limit, over, places in rows:
-            verdict = "FAIL" if over else "stands"
-            say(f"{ratio:8.1f}  {limit:6.0f}  {category:<16} {verdict:<8} {places[0]}"
-                + (f" (+{len(places) - 1} other places)" if len(places) > 1 else ""))
+    for _, ratio, category, limit, verdict, places in rows:
+        if verdict == "below":
+            below += 1
+            if below > 10:
+                continue
+        say(f"{ratio:8.1f}  {limit:6.0f}  {category:<16} {verdict:<8} {places[0]}"
+            + (f" (+{len(places) - 1} other places)" if len(places) > 1 else ""))
+    if below > 10:
+        say(f"{below - 10} more nets below their limit")
 
-    # Write the summary and the figures, with a ratio of none where no net reached its limit
-    margin = arguments.margin
+    # Write the summary and the figures, with a ratio of none where no net reached the floor
     metal = [net["metal"] for net in nets if net["metal"][1]]
     via = [net["via"] for net in nets if net["via"][1]]
     worst_metal = max(metal, default=None)
@@ -363,6 +379,7 @@ def main():
     lines = [
         f"antenna_seconds {seconds:.0f}",
         f"antenna_items {len(items)}",
+        f"antenna_floor {arguments.floor:g}",
         f"antenna_nets {len(nets)}",
         f"antenna_metal_worst_ratio {f'{worst_metal[0]:.1f}' if worst_metal else 'none'}",
         f"antenna_metal_worst_net {worst_net}",
@@ -378,7 +395,7 @@ def main():
     if worst_metal:
         say(f"worst metal ratio {worst_metal[0]:.1f} ({worst_metal[1]}) on {worst_net}")
     else:
-        say("no net reached a metal limit")
+        say(f"no net reached {arguments.floor:g} times a metal limit")
     for line in lines:
         say(f"  {line}")
     say(f"wrote {figures}")
@@ -389,7 +406,9 @@ def main():
         for failure in failures:
             print(f"FAIL {NAME}: {failure}")
         sys.exit(1)
-    print(f"PASS {NAME}: {len(nets)} nets at or over a limit, none above {margin:g} times it")
+    over = sum(1 for row in rows if row[4] != "below")
+    worst = f"{worst_metal[0]:.1f} on {worst_net}" if worst_metal else "none"
+    print(f"PASS {NAME}: {over} nets at or over a limit, none above {margin:g} times it, worst metal ratio {worst}")
 
 
 if __name__ == "__main__":
