@@ -20,7 +20,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn gplace place cts route final gds views check-views check-views-sessions check-views-selftest signoff signoff-variant pins ci-flow check-flow check-floorplan check-floorplan-place check-floorplan-selftest check-flow-selftest check-flow-final picture clean FORCE
+.PHONY: synth floorplan pdn gplace place cts route final gds views check-views check-views-sessions check-views-selftest signoff signoff-base signoff-final signoff-variant pins ci-flow check-flow check-floorplan check-floorplan-place check-floorplan-selftest check-flow-selftest check-flow-final picture clean FORCE
 
 # Revision
 FIT_QUALITY_base := 0
@@ -241,12 +241,18 @@ check-views-selftest:
 # Sign-off of the final layout, then the project's own sign-off scripts as make targets
 SIGNOFF_OUT ?= build/signoff/ananas_trg-$(VARIANT)
 SIGNOFF_ARGS ?=
-SIGNOFF_SCRIPTS ?= check-floorplan-place check-flow-final check-views $(if $(wildcard tools/checks.mk),scan-sim reset-x)
+SIGNOFF_SCRIPTS ?= check-floorplan-place check-flow-final check-views antenna-strict \
+	$(if $(wildcard tools/checks.mk),scan-sim reset-x)
+SIGNOFF_JOBS ?= 7
+
+# Both revisions: build both layouts, then sign them off side by side, each with its own scripts
 signoff:
-	status=0; \
-	$(MAKE) signoff-variant VARIANT=base || status=1; \
-	$(MAKE) signoff-variant VARIANT=final || status=1; \
-	exit $$status
+	$(MAKE) final gds views VARIANT=base
+	$(MAKE) final gds views VARIANT=final
+	$(MAKE) -k -j 2 --output-sync=target signoff-base signoff-final
+
+signoff-base signoff-final: signoff-%:
+	$(MAKE) signoff-variant VARIANT=$* THREADS=$(THREADS)
 
 # Sign-off of one revision. The final revision is compared with the routed base layout.
 SIGNOFF_CONFIG_base := signoff/ananas_trg.toml
@@ -255,7 +261,7 @@ signoff-variant: $(BUILD)/final/ananas_trg.gds $(BUILD)/final/ananas_trg.v $(BUI
 	$(if $(filter final,$(VARIANT)),$(MAKE) final VARIANT=base)
 	$(MAKE) picture PICTURE_STAGE=final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG_$(VARIANT)) -D variant=$(VARIANT) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) \
+	signoff run $(SIGNOFF_CONFIG_$(VARIANT)) -D variant=$(VARIANT) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
 		$(SIGNOFF_ARGS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || status=1; done; \
 	exit $$status
@@ -314,12 +320,40 @@ check-flow-selftest: $(CHECK_DEF)
 		grep "^FAIL $$item:" $$name.log | cut -c 1-200 || { echo "selftest: $$case did not fail on '$$item'"; exit 1; }; \
 	done; echo "selftest: every bad constraint case was caught"
 
+<<<<<<< HEAD
 # Pin placement of both revisions, made again from a base layout whose pins are placed by region
 PINS_BUILD ?= build/pins
 pins:
 	$(MAKE) final VARIANT=base BUILD=$(PINS_BUILD) PIN_PLACEMENT=
 	scripts/write_pin_placement.py $(PINS_BUILD)/final/ananas_trg.def \
 		"the routed base layout of commit $$(git rev-parse --short HEAD)" flow/pins.tcl
+=======
+# Strict antenna check of the final GDS, on a deck derived from the kit's antenna deck at run time
+ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ANTENNA_THREADS ?= 1
+ANTENNA_DIR = $(BUILD)/antenna
+ANTENNA_SELFTEST_DIR = $(BUILD)/antenna_selftest
+STDCELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+antenna_strict = $(ANTENNA_PYTHON) scripts/antenna_strict.py --threads $(ANTENNA_THREADS) --out $(1) --gds $(2) --top $(3)
+
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict: $(BUILD)/final/ananas_trg.gds $(BUILD)/final/ananas_trg.def
+	@mkdir -p $(ANTENNA_DIR)
+	$(call antenna_strict,$(ANTENNA_DIR),$<,ananas_trg) --def $(BUILD)/final/ananas_trg.def 2>&1 | tee $(ANTENNA_DIR)/check.log
+
+# The strict check must fail on a gate whose driver only Metal3 joins, and let its twin joined on Metal2 pass
+antenna-strict-selftest:
+	@mkdir -p $(ANTENNA_SELFTEST_DIR)
+	$(ANTENNA_PYTHON) scripts/antenna_bad_layout.py drawn $(STDCELL_GDS) $(ANTENNA_SELFTEST_DIR)/antenna_bad.gds antenna_bad
+	@log=$(ANTENNA_SELFTEST_DIR)/check.log; figures=$(ANTENNA_SELFTEST_DIR)/antenna_strict.figures; \
+	echo "selftest: antenna_bad.gds must fail the strict antenna check on Metal2 above 220"; \
+	if $(call antenna_strict,$(ANTENNA_SELFTEST_DIR),$(ANTENNA_SELFTEST_DIR)/antenna_bad.gds,antenna_bad) > $$log 2>&1; then \
+		cat $$log; echo "selftest: antenna_bad.gds passed the check"; exit 1; \
+	fi; \
+	grep '^FAIL antenna-strict: Ant.b_Metal2 ratio' $$log || { cat $$log; echo "selftest: no Metal2 failure above 220"; exit 1; }; \
+	grep -qx 'antenna_nets 1' $$figures || { cat $$log; echo "selftest: the net joined on Metal2 was flagged too"; exit 1; }; \
+	echo "selftest: the unprotected gate was caught and its protected twin passed"
+>>>>>>> antenna
 
 # Picture of a placed stage
 PICTURE_STAGE ?= place
