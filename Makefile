@@ -320,14 +320,13 @@ check-flow-selftest: $(CHECK_DEF)
 		grep "^FAIL $$item:" $$name.log | cut -c 1-200 || { echo "selftest: $$case did not fail on '$$item'"; exit 1; }; \
 	done; echo "selftest: every bad constraint case was caught"
 
-<<<<<<< HEAD
 # Pin placement of both revisions, made again from a base layout whose pins are placed by region
 PINS_BUILD ?= build/pins
 pins:
 	$(MAKE) final VARIANT=base BUILD=$(PINS_BUILD) PIN_PLACEMENT=
 	scripts/write_pin_placement.py $(PINS_BUILD)/final/ananas_trg.def \
 		"the routed base layout of commit $$(git rev-parse --short HEAD)" flow/pins.tcl
-=======
+
 # Strict antenna check of the final GDS, on a deck derived from the kit's antenna deck at run time
 ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ANTENNA_THREADS ?= 1
@@ -353,7 +352,6 @@ antenna-strict-selftest:
 	grep '^FAIL antenna-strict: Ant.b_Metal2 ratio' $$log || { cat $$log; echo "selftest: no Metal2 failure above 220"; exit 1; }; \
 	grep -qx 'antenna_nets 1' $$figures || { cat $$log; echo "selftest: the net joined on Metal2 was flagged too"; exit 1; }; \
 	echo "selftest: the unprotected gate was caught and its protected twin passed"
->>>>>>> antenna
 
 # Picture of a placed stage
 PICTURE_STAGE ?= place
