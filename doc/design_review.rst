@@ -2,7 +2,7 @@
 Ananas-TRG design review
 ==========================
 
-The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. A second review of the plan, after the base revision was signed off, added DR-9 to DR-11, each of which was then run on the design as it stood. Each finding below is a case that failed, with the fix that was made and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
+The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. A second review of the plan, after the base revision was signed off, added DR-9 to DR-11, each of which was then run on the design as it stood. The floorplan change that widened the channels (run record r07) was reviewed the same way against the requirements and the new floorplan section, on the placed and globally routed layout of that change, and added DR-12 to DR-21. Each finding below is a case that failed, with the fix that was made and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +68,53 @@ The architecture plan was reviewed before any design work, against the requireme
      - medium
      - A four-phase handshake with level request and acknowledge. The APB side takes the core's synchronized reset through a reset synchronizer of its own, holds the request low while it is asserted and requests a pending transfer again once it has ended and the acknowledge is low. The core raises its acknowledge only while it sees the request.
      - ``+test=resets`` (``rst_n`` alone during and after transfers), ``make reset-upset`` (fails on the RTL of commit aec7ee0 with a hung transfer and a missed status bit)
+   * - DR-12
+     - At 110 um the south channel's west mouth offers 27 tracks a 7.2 um gcell (3.75 a micron, not 3.9), about 415 in all, against about 410 wires. With the via stacks already out of the mouth, 37 of the 72 full gcell edges of the layout lie in it.
+     - high
+     - Not closed. The track table of the specification now uses the router's own gcell capacity. Demand was not cut further, so the remaining overflow stands in ``signoff/pending``.
+     - run record r07, ``route.congestion.rpt`` of each layout
+   * - DR-13
+     - The column gap offers 57 vertical tracks (15, 21 and 21 in its three gcells), and 202 nets join the south channel to cells below the array, 106 join the two channels. The read-address registers of layers 4, 6 and 7 sat in the south band, so their buses climbed the gap.
+     - high
+     - Not closed. Fixing every SRAM pin register in its channel, as the capture registers are, is the next step; it does not cut the number of wires across the gap, only their place, so it was not taken before sign-off.
+     - run record r07
+   * - DR-14
+     - The west centroid region ends 12 um from the array and covers the south mouth's approach, so 314 cells of unit 2 lay at x 567 to 717 um, y 776 to 1,006 um, among the overflowing gcells.
+     - medium
+     - Not taken: a narrower region changed the placement as much as a new seed did in the trials of run r07, and the layout was frozen for sign-off.
+     - run record r07
+   * - DR-15
+     - The plan has no reset tree. Recovery from the core reset to registers in the north channel failed by 0.39 ns after repair on the global routes of the reviewed layout, through 45 buffers.
+     - high
+     - Repair on the routed layout closes it on the signed-off layouts (see run records r08 and r09). A planned reset tree with a branch for each channel is still open.
+     - sign-off ``slack`` of runs r08 and r09
+   * - DR-16
+     - Units 0 and 2 send to the fit across the array: ``u_centroid[2].valid_b`` to ``u_fit.sum_zc_q[16]`` is 1.6 mm and failed by 0.04 ns on the reviewed layout, 0.34 ns of it clock skew between branches.
+     - medium
+     - Met after routing on the signed-off layouts. No region for the fit was added.
+     - sign-off ``slack`` of runs r08 and r09
+   * - DR-17
+     - The clock figures of the specification came from run r06 (mean latency 1.77 ns, spread 0.46 ns). The reviewed layout has 2.24 ns and 0.75 ns, and skew between branches is not bounded.
+     - medium
+     - The clock tree table is replaced by the figures of the signed-off layouts. Skew between branches is still not bounded.
+     - run records r08 and r09, ``final.figures``
+   * - DR-18
+     - Unit 3 takes layers 3 and 7, whose channels are 570 um apart, and one path into it had 3 ps of slack at the global route.
+     - medium
+     - Met after routing with margin on the signed-off layouts. No change.
+     - sign-off ``slack`` of runs r08 and r09
+   * - DR-19
+     - Utilization is judged at placement, and it grows by 2 points to routing. The final revision placed at 51.6% could end near 54%.
+     - medium
+     - The specification's limit of 54% for ``final`` is judged at placement by the floorplan check. The routed figure of each revision is given in its run record.
+     - ``make check-floorplan-place``, run records r08 and r09
+   * - DR-20
+     - The port-buffer rule would put a buffer at the root of the finished ``apb_clk`` tree, whose gates lie 123 to 156 um from the pin.
+     - low
+     - The rule skips clock ports (clock sources and nets of type clock), which the signed-off layouts confirm: no buffer sits on ``clk`` or ``apb_clk``.
+     - ``final.figures`` (bare ports), sign-off ``clocks``
+   * - DR-21
+     - The west centroid region overlaps the band map by 9,050 um2.
+     - low
+     - None needed: the band map is fixed before placement, and a region only keeps its own cells inside it.
+     - ``make check-floorplan-place`` (macro places)

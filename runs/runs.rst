@@ -70,3 +70,12 @@ Each row is a run that decided something. Its record is the file named in the fi
      - 205 tracks over derated capacity at global route
      - 0
      - 1,220,500 cells, 4,818,600 core
+   * - r07_floorplan_channels
+     - 2f35e87
+     - global route on three seeds; routed on the pinned seed
+     - +0.356 (flow, base)
+     - 0.0
+     - +0.048 (fast)
+     - 50 tracks on 32 gcell edges (base), 239 on 180 (final)
+     - 0 (router)
+     - 1,133,653 (cells, base, placed)
