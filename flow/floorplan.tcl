@@ -89,6 +89,17 @@ foreach inst [concat [dict values $charge_buffers] [list $band_map]] {
 # Keep rows clear of the macros' edges
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Keep Metal1 wires off the macros' edges. The router holds a wire to the narrow-line spacing of 0.18 um
+# from a macro's Metal1 blockage, where the PDK asks 0.22 um beside a wide shape (M1.e), and a channel
+# track 0.29 um from the macro edge broke that rule (run record r08).
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set clearance [expr {round($macro_metal1_clearance * $dbu)}]
+foreach inst [concat [dict values $charge_buffers] [list $band_map]] {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]
+}
+
 # Leave the gap between the columns to the clock and the fetch addresses, without rows
 set array_south $row_top
 set gap_west [expr {round(($west_x + $buffer_width) * $dbu)}]

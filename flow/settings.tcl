@@ -38,6 +38,7 @@ set band_map_south 485.0
 
 # Keep-outs
 set macro_halo 5.0
+set macro_metal1_clearance 0.5
 set capture_reach 30.0
 set gap_blockage_density 30
 set mouth_reach 150.0
@@ -89,6 +90,8 @@ set port_buffer_buses {apb_* rst_n scan_out*}
 # Clock tree
 set clock_cluster_size 8
 set clock_max_skew 0.15
+set clock_leaf_wire 1000.0
+set clock_leaf_buffer sg13g2_buf_16
 set channel_layers {north {0 1 2 3} south {4 5 6 7}}
 set branch_buffer sg13g2_buf_8
 set sram_clock_lead 0.3

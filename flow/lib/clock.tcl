@@ -171,3 +171,29 @@ proc split_fanout {net_name limit master} {
     }
     return $buffers
 }
+
+# Clock leaves whose routed wire is longer than the limit, with their drivers swapped for the given
+# cell. Leaves that drive buffers, clock gates or macros are trunks and are left alone.
+proc upsize_long_clock_leaves {limit master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set longest [expr {round($limit * [$block getDbUnitsPerMicron])}]
+    set swapped {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set cell [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {![$cell isSequential] || [string match *gcp* [$cell getName]] || [$cell isBlock]} {
+                set driver ""
+                break
+            }
+        }
+        if {$driver eq "" || [[$net getWire] getLength] <= $longest || [$driver getMaster] eq $master} continue
+        $driver swapMaster $master
+        lappend swapped [$net getName]
+    }
+    return $swapped
+}
