@@ -74,7 +74,16 @@ switch $step {
         # their arcs above subtract the clock latency (1.7 ns at slow). Take their arcs from ideal clocks
         # instead, so that the same bound at the chip gives nearly the flat slack and a clocked check errs on
         # the safe side.
+        set slews {}
+        foreach pin [get_pins -hierarchical */CLK] {
+            lappend slews [get_property $pin slew_max]
+        }
+        set clock_slew [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}]
         unset_propagated_clock [all_clocks]
+
+        # Give the ideal clocks the built tree's mean slew at the registers, on which the reset pins'
+        # recovery times depend
+        set_clock_transition $clock_slew [all_clocks]
         set ideal $views/ananas_trg_$corner.ideal.lib
         write_timing_model -library_name $library -cell_name ananas_trg $ideal
         set text [read_text $model]
