@@ -2,36 +2,320 @@
 Ananas-TRG integration notes
 =================================
 
-These notes are for the team that places three copies of ``ananas_trg`` in the sector trigger chip, one for each chamber region, stacked north to south. The ports, registers and timing budgets are in the interface description (Ananas-TRG interface), and the function in the specification (Ananas-TRG specification).
+These notes are for the team that places three copies of ``ananas_trg`` in the sector trigger chip, one for each chamber region, stacked north to south. They hold for both revisions, ``base`` and ``final``, which have the same outline, pins and latency. The ports, registers and timing budgets are in the interface description (Ananas-TRG interface), and the function in the specification (Ananas-TRG specification). Coordinates are given in micrometres from the die's south-west corner.
 
 Outline and abutment
 ====================
 
-The block is a rectangle of 2,797.44 x 1,757.70 um with its core 10.08 um inside the east and west edges and 11.34 um inside the north and south edges. The north edge has no signal pins, so the next copy can abut it. Pad frames and strips enter on the west edge, beside the link receivers, and the candidate leaves on the east edge towards the serializers. APB, clocks, resets, test and scan pins are on the south edge, with ``clk`` at its middle. Signal pins are on Metal2 to Metal4, and the block routes signals on Metal1 to Metal5 only. TopMetal2 is free over the whole block for the chip.
+The block is a rectangle of 2,797.44 x 1,757.70 um with its core 10.08 um inside the east and west edges and 11.34 um inside the north and south edges. The north edge has no signal pins, so the next copy can abut it. Every other edge has pins, so that copy must meet it with its own north edge, mirrored north to south (MX). Pad frames and strips enter on the west edge, beside the link receivers, and the candidate leaves on the east edge towards the serializers. APB, clocks, resets, test and scan pins are on the south edge, with ``clk`` at its middle. The block routes signals on Metal1 to Metal5 and its supply straps on TopMetal1, and its abstract blocks each of these layers over the whole die, so the chip can cross the block only on TopMetal2, which is free over the whole block.
+
+South corridor
+--------------
+
+The south edge must face a routing corridor of the chip, never another block. The corridor is sized from the 103 south pins. They are vertical pins on Metal2 (52) and Metal4 (51), in slots 0.96 um apart, which is every second track at the 0.48 um pitch of both layers, and most slots hold one pin on each layer. Packed on those two layers, the 103 wires would take 52 tracks, 25 um of the edge. The pins are spread from x = 1,010.40 to 2,128.80 um instead, so the corridor must run along those 1,118.40 um of the edge, and each wire runs along the corridor to its pin.
+
+Where all 103 wires run side by side, they need 103 horizontal tracks. On Metal3 and Metal5 at their 0.42 um pitch that is 52 tracks a layer, 21.8 um. At the capacity that the block's own global routing assumes (70% of the Metal3 tracks and 95% of the Metal5 tracks, 3.9 wires a micron), it is 26.4 um. Plan the corridor at least 27 um deep over its whole length, and deeper by whatever your own supply grid takes from it.
+
+``apb_paddr[1:0]`` sit alone at x = 2,128.80 um. The block ignores them, because its registers are 32-bit words, so you can tie them beside their pins and end the corridor at x = 1,542.24 um, which makes it 531.84 um long.
+
+Pins
+====
+
+Every pin is taken from one committed pin placement, which both revisions share, and sign-off holds the ``final`` layout to the pins and outline of the routed ``base`` layout. West and east pins are horizontal pins on Metal3, 0.84 um apart or more, which is every second track at the 0.42 um pitch. South pins are 0.2 x 0.72 um, and west and east pins 0.72 x 0.2 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span along the edge (um)
+   * - North
+     - none
+     - 0
+     -
+     -
+   * - West
+     - ``pad_data``, ``pad_valid``, ``pad_sof``
+     - 329
+     - Metal3
+     - y = 51.66 to 490.98
+   * - West
+     - ``strip_valid``, ``strip_group``, ``strip_charge``, ``strip_bcid`` of layers 4 to 7
+     - 176
+     - Metal3
+     - y = 826.14 to 1,044.54
+   * - West
+     - ``strip_valid``, ``strip_group``, ``strip_charge``, ``strip_bcid`` of layers 0 to 3
+     - 176
+     - Metal3
+     - y = 1,405.74 to 1,552.74
+   * - East
+     - ``cand_data``, ``cand_valid``
+     - 55
+     - Metal3
+     - y = 911.82 to 965.58
+   * - South
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 19
+     - Metal2 (9), Metal4 (10)
+     - x = 1,010.40 to 1,269.60 (``scan_in[1:0]`` at 1,010.40, the rest from 1,237.92)
+   * - South
+     - ``clk``
+     - 1
+     - Metal4
+     - x = 1,398.72
+   * - South
+     - ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:2]``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - 81
+     - Metal2 (42), Metal4 (39)
+     - x = 1,490.40 to 1,542.24
+   * - South
+     - ``apb_paddr[1:0]``
+     - 2
+     - Metal2, Metal4
+     - x = 2,128.80
+
+The block has 839 signal pins in all: 681 on the west edge, 55 on the east edge and 103 on the south edge.
 
 Power
 =====
 
-The block's supply pins are its TopMetal1 straps, which run north to south across the whole block, 3.2 um wide at a 75.6 um pitch, VDD from x = 66.78 um and VSS from x = 28.98 um in block coordinates. Connect them from the chip's TopMetal2 rails with vias where the rails cross them.
+The block's supply pins are its TopMetal1 straps, which run north to south across the whole block, 3.2 um wide at a 75.6 um pitch. The 36 VDD straps are centred at x = 66.78 to 2,712.78 um and the 37 VSS straps at x = 28.98 to 2,750.58 um. Connect them from the chip's TopMetal2 rails with vias where the rails cross them.
 
-The static IR-drop figures of this block assume TopMetal2 rails running east to west that alternate VDD and VSS every 50 um, so that each supply has a rail every 100 um: VDD at y = 50, 150, ... 1,650 um and VSS at y = 100, 200, ... 1,700 um. Every crossing of such a rail with a strap of its supply is a feed point of the analysis. If the chip's rails are sparser, the block's drop grows and must be analysed again.
+The static IR-drop figures of this block assume TopMetal2 rails running east to west that alternate VDD and VSS every 50 um, so that each supply has a rail every 100 um: VDD at y = 50, 150, ... 1,650 um and VSS at y = 100, 200, ... 1,700 um. Every crossing of such a rail with a strap of its supply is a feed point of the analysis, 612 for VDD and 629 for VSS. If the chip's rails are sparser, the block's drop grows and must be analysed again.
 
-The specification's limit of 3% a rail is the block's own drop, from those crossings down to the cells. The drop in the chip's grid above the crossings adds to it, so the chip's budget for a cell in this block is the chip's own drop to the crossings plus this block's figure.
+The specification allows a drop of 3% on each rail, from the chip's supply down to a cell. The block's own share runs from the feed points down to its cells, and the rest of the 3% is left to the chip's grid above the feed points.
 
-Clocks and resets
-=================
+.. list-table::
+   :header-rows: 1
 
-``clk`` (120.24 MHz) and ``apb_clk`` (40 MHz) are asynchronous to each other. Each has its own tree inside the block, rooted at its pin. The resets ``rst_n`` and ``apb_rst_n`` are asynchronous, active low, and released inside the block through two-stage synchronizers, so you may release them at any time. Hold ``test_mode`` and ``scan_en`` low in functional operation. Give ``pad_sof`` for every bunch crossing, also while links are down, because every frame advances the block's local BCID, and a gap in the frames costs a few crossings until it realigns. After any core reset, reload the configuration and check ``STATUS.CORE_RESET_SEEN``, which also records a core reset that an upset in the block caused.
+   * - Revision
+     - Block's drop, worst rail
+     - Left to the chip's grid
+     - Run
+   * - ``base``
+     - 0.088% (1.06 mV)
+     - 2.91% (34.9 mV)
+     - run record r06
+   * - ``final``
+     - not measured
+     -
+     -
+
+Note that the ``base`` figure comes from an earlier layout than the current one. The current layouts have the same grid and straps, but wider routing channels, so their drop must be taken from their own sign-off run.
+
+Clocks
+======
+
+``clk`` (120.24 MHz, clock ``core_clk`` in the constraints) and ``apb_clk`` (40 MHz) are asynchronous to each other. Each has its own tree inside the block, rooted at its pin.
+
+To balance the chip's tree against the block, drive each clock pin so that your registers that send to or take from the block's ports see their clock one mean latency after the block's pin, as given below. The block's registers next to its data ports lie within the last column's figure of that mean. The spread covers every register of the clock, and leaves out the clock gates and the SRAMs, whose clock pins lead their capture registers by 0.14 to 0.25 ns at the slow corner. The corners are ``slow_1p08V_125C`` and ``fast_1p32V_m40C``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Clock
+     - Corner
+     - Registers
+     - Mean latency (ns)
+     - Earliest to latest (ns)
+     - Spread (ns)
+     - Port registers from the mean (ns)
+   * - ``base``
+     - ``core_clk``
+     - slow
+     - 11,285
+     - 2.088
+     - 1.873 to 2.537
+     - 0.664
+     - 0.176
+   * - ``base``
+     - ``core_clk``
+     - fast
+     - 11,285
+     - 0.834
+     - 0.753 to 0.971
+     - 0.217
+     - 0.109
+   * - ``base``
+     - ``apb_clk``
+     - slow
+     - 88
+     - 0.517
+     - 0.508 to 0.522
+     - 0.013
+     - 0.008
+   * - ``base``
+     - ``apb_clk``
+     - fast
+     - 88
+     - 0.213
+     - 0.209 to 0.215
+     - 0.005
+     - 0.003
+   * - ``final``
+     - ``core_clk``
+     - slow
+     - 11,682
+     - 2.045
+     - 1.817 to 2.620
+     - 0.803
+     - 0.197
+   * - ``final``
+     - ``core_clk``
+     - fast
+     - 11,682
+     - 0.849
+     - 0.764 to 1.078
+     - 0.314
+     - 0.053
+   * - ``final``
+     - ``apb_clk``
+     - slow
+     - 88
+     - 0.543
+     - 0.528 to 0.549
+     - 0.021
+     - 0.013
+   * - ``final``
+     - ``apb_clk``
+     - fast
+     - 88
+     - 0.225
+     - 0.209 to 0.230
+     - 0.021
+     - 0.016
+
+These are the flow's own figures after the ECO stage, from the layouts of commit a1570c2 that run records r08 (``base``) and r09 (``final``) sign off. The port registers are the 755 of ``core_clk`` and the 80 of ``apb_clk`` that the data ports reach without another register between. The two revisions differ by up to 43 ps in mean latency, so balance the chip to the revision that it holds.
+
+Give ``pad_sof`` for every bunch crossing, also while links are down, because every frame advances the block's local BCID, and a gap in the frames costs a few crossings until it realigns. A candidate leaves exactly 32 ``clk`` cycles after the crossing's last pad word in both revisions.
+
+Resets
+======
+
+The resets ``rst_n`` (core domain) and ``apb_rst_n`` (APB domain) are active low and asserted asynchronously. Each is released inside the block through a two-stage synchronizer of its own domain, so you may release them at any time and in either order, and neither needs the other. Counting the first rising edge of the clock after the reset input rises as edge 1, the domain leaves reset at edge 2 and accepts inputs sampled at edge 3. Hold ``test_mode`` and ``scan_en`` low in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What keeps running
+   * - ``rst_n`` alone
+     - the pipeline, the counters, the configuration (to its reset values), the written bits of the charge buffers and the local BCID; ``cand_valid`` is held low
+     - the APB domain, which answers ``ID`` and ``STATUS`` and holds every other transfer with ``apb_pready`` low until the core reset has ended, then makes it once
+   * - ``apb_rst_n`` alone
+     - the APB slave and ``STATUS``; a transfer in progress is abandoned, and a write of that transfer may or may not have taken effect
+     - the trigger, with its configuration, and candidates keep their fixed latency
+   * - both
+     - everything above
+     -
+
+The SRAM contents are kept by every reset, and the band map is never cleared, so you must load it after power-up. At power-up, assert both resets and release them in either order, then load the band map and the configuration and clear ``STATUS.CORE_RESET_SEEN`` by writing 1. After any later core reset, reload the configuration and check ``STATUS.CORE_RESET_SEEN``, which also records a core reset that an upset in the block caused. Note that a band map ``HIGH`` write that was in progress when a core reset came is made again after it with a cleared low half, so reload that entry too. The specification, Resets, gives the full behaviour.
+
+In test mode, with ``test_mode`` high, both resets bypass their synchronizers and act directly on every register of their domain, also while the clock is stopped (the specification, Resets in test mode).
 
 Scan
 ====
 
-Eight chains: chains 0 to 6 are clocked by ``clk`` and chain 7 by ``apb_clk``. Shift with ``test_mode`` and ``scan_en`` high and both clocks at 40 ns. The chains do not cross clock domains, so the block has no lockup latches, and shifting never writes a memory.
+The block has eight scan chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``apb_clk``. Shift with ``test_mode`` and ``scan_en`` high and both clocks at 40 ns (25 MHz), and capture with ``test_mode`` high and ``scan_en`` low. The ``scan_in`` and ``scan_out`` budgets are 25% of the shift period. The chains do not cross clock domains, so the block has no lockup latches. No chain inverts, and shifting never writes a memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops, ``base``
+     - Flops, ``final``
+   * - 0
+     - ``clk``
+     - 1,610
+     - 1,667
+   * - 1
+     - ``clk``
+     - 1,609
+     - 1,666
+   * - 2
+     - ``clk``
+     - 1,610
+     - 1,666
+   * - 3
+     - ``clk``
+     - 1,610
+     - 1,667
+   * - 4
+     - ``clk``
+     - 1,610
+     - 1,667
+   * - 5
+     - ``clk``
+     - 1,610
+     - 1,666
+   * - 6
+     - ``clk``
+     - 1,609
+     - 1,666
+   * - 7
+     - ``apb_clk``
+     - 88
+     - 88
+   * - All
+     -
+     - 11,356
+     - 11,753
+
+The lengths were counted in the routed layouts of commit a1570c2 by following each chain from ``scan_in`` to ``scan_out``. A full load takes 1,610 shift cycles in ``base`` (64.4 us) and 1,667 in ``final`` (66.7 us). The chains are stitched by location after global placement, so their order and lengths belong to one layout. Take them from the netlist that you receive, never from another revision's.
+
+Revisions
+=========
+
+The two revisions differ only inside the block and in what the chip's software sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``base``
+     - ``final``
+   * - ``ID`` (0x000)
+     - 0x41545200, revision bit 0 clear
+     - 0x41545201, revision bit 0 set
+   * - Fit quality, ``cand_data`` bits 7..0
+     - always zero
+     - the fit quality in eighths of a strip, clipped at 255
+   * - ``QUALITY_MAX`` (0x028)
+     - written and read back, without effect
+     - drops a candidate whose quality is above it, counted in ``CNT_QUALITY``; the reset value of 255 drops nothing
+   * - Cells after synthesis
+     - 49,726
+     - 52,597
+   * - Cells in the routed layout
+     - 66,867
+     - 70,625
+   * - Power on the ``workload`` run
+     - 44.4 mW (run record r06)
+     - not measured
+
+The cell counts are those of commit a1570c2, from the synthesis report and from the routed layouts without fill, decap and antenna cells. Outline, pins, supply straps and the latency of 32 cycles are the same in both revisions.
+
+Checks left out
+===============
+
+Sign-off checks DRC, LVS, antennas, timing at three corners, power and static IR drop of each layout. These parts were left out, and your own checks of the chip must cover them:
+
+- The kit's extra DRC rules. Sign-off may leave them out for a block of over 10,000 cells, as it does at a release, and the sign-off configuration does so (``extra_rules = false``).
+- Density. The block has no metal fill, which is left to the chip's fill over the whole die.
+- The SRAMs' insides. DRC and LVS take the nine SRAMs as black boxes, and check only their pins, and the spacing and shorts of the block's metal to theirs.
+
+The strict antenna check is the project's own, not sign-off's (``make antenna-strict``). It holds every net of the final GDS to the kit's limits for a gate without a diode, and counts a layer's metal only while no diode is joined to the gate through it or the layers below (Ananas-TRG verification).
 
 Views
 =====
 
-``make views VARIANT=base`` (or ``final``, once its layout exists) writes the views of the final layout to ``build/VARIANT/views``. They are built, never committed.
+``make views VARIANT=base`` (or ``VARIANT=final``) writes the views of the final layout to ``build/VARIANT/views``. They are built, never committed.
 
 .. list-table::
    :header-rows: 1
