@@ -86,7 +86,7 @@ The block's supply pins are its TopMetal1 straps, which run north to south acros
 
 The static IR-drop figures of this block assume TopMetal2 rails running east to west that alternate VDD and VSS every 50 um, so that each supply has a rail every 100 um: VDD at y = 50, 150, ... 1,650 um and VSS at y = 100, 200, ... 1,700 um. Every crossing of such a rail with a strap of its supply is a feed point of the analysis, 612 for VDD and 629 for VSS. If the chip's rails are sparser, the block's drop grows and must be analysed again.
 
-The specification allows a drop of 3% on each rail, from the chip's supply down to a cell. The block's own share runs from the feed points down to its cells, and the rest of the 3% is left to the chip's grid above the feed points.
+The specification allows a drop of 3% of the 1.2 V supply on each rail, from the chip's supply down to a cell. The block's own share runs from the feed points down to its cells, and the rest of the 3% is left to the chip's grid above the feed points. Sign-off measures the block's share as a static drop at the power of the ``workload`` run, with the feed points held at the ideal supply.
 
 .. list-table::
    :header-rows: 1
@@ -96,22 +96,22 @@ The specification allows a drop of 3% on each rail, from the chip's supply down 
      - Left to the chip's grid
      - Run
    * - ``base``
-     - 0.088% (1.06 mV)
-     - 2.91% (34.9 mV)
-     - run record r06
+     - 0.140% (1.68 mV on VSS)
+     - 2.86% (34.3 mV)
+     - run record r08
    * - ``final``
-     - not measured
-     -
-     -
+     - 0.281% (3.37 mV on VDD)
+     - 2.72% (32.6 mV)
+     - run record r09
 
-Note that the ``base`` figure comes from an earlier layout than the current one. The current layouts have the same grid and straps, but wider routing channels, so their drop must be taken from their own sign-off run.
+Both revisions take the same rails, so keep the chip's own drop down to the feed points within 2.72% (32.6 mV). In both revisions the worst VDD point lies west of the charge buffer array beside the north channel's west mouth (x = 705 to 711 um, y = 1,558 to 1,565 um), where the block leaves out its via stacks from the straps down to the cell rails and feeds that area from the stacks on either side.
 
 Clocks
 ======
 
 ``clk`` (120.24 MHz, clock ``core_clk`` in the constraints) and ``apb_clk`` (40 MHz) are asynchronous to each other. Each has its own tree inside the block, rooted at its pin.
 
-To balance the chip's tree against the block, drive each clock pin so that your registers that send to or take from the block's ports see their clock one mean latency after the block's pin, as given below. The block's registers next to its data ports lie within the last column's figure of that mean. The spread covers every register of the clock, and leaves out the clock gates and the SRAMs, whose clock pins lead their capture registers by 0.14 to 0.25 ns at the slow corner. The corners are ``slow_1p08V_125C`` and ``fast_1p32V_m40C``.
+To balance the chip's tree against the block, drive each clock pin so that your registers that send to or take from the block's ports see their clock one mean latency after the block's pin, as given below. The block's registers next to its data ports lie within the port registers' figure of that mean. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
 .. list-table::
    :header-rows: 1
@@ -119,77 +119,83 @@ To balance the chip's tree against the block, drive each clock pin so that your 
    * - Revision
      - Clock
      - Corner
-     - Registers
      - Mean latency (ns)
-     - Earliest to latest (ns)
-     - Spread (ns)
      - Port registers from the mean (ns)
+     - Spread (ns)
    * - ``base``
      - ``core_clk``
      - slow
-     - 11,285
-     - 2.088
-     - 1.873 to 2.537
+     - 2.145
+     - 0.264
      - 0.664
-     - 0.176
+   * - ``base``
+     - ``core_clk``
+     - typ
+     - 1.355
+     - 0.214
+     - not measured
    * - ``base``
      - ``core_clk``
      - fast
-     - 11,285
-     - 0.834
-     - 0.753 to 0.971
+     - 0.904
+     - 0.181
      - 0.217
-     - 0.109
    * - ``base``
      - ``apb_clk``
      - slow
-     - 88
      - 0.517
-     - 0.508 to 0.522
+     - 0.011
      - 0.013
-     - 0.008
+   * - ``base``
+     - ``apb_clk``
+     - typ
+     - 0.326
+     - 0.006
+     - not measured
    * - ``base``
      - ``apb_clk``
      - fast
-     - 88
-     - 0.213
-     - 0.209 to 0.215
+     - 0.217
      - 0.005
-     - 0.003
+     - 0.005
    * - ``final``
      - ``core_clk``
      - slow
-     - 11,682
-     - 2.045
-     - 1.817 to 2.620
+     - 2.145
+     - 0.173
      - 0.803
-     - 0.197
+   * - ``final``
+     - ``core_clk``
+     - typ
+     - 1.391
+     - 0.088
+     - not measured
    * - ``final``
      - ``core_clk``
      - fast
-     - 11,682
-     - 0.849
-     - 0.764 to 1.078
+     - 0.959
+     - 0.079
      - 0.314
-     - 0.053
    * - ``final``
      - ``apb_clk``
      - slow
-     - 88
-     - 0.543
-     - 0.528 to 0.549
+     - 0.546
+     - 0.017
      - 0.021
-     - 0.013
+   * - ``final``
+     - ``apb_clk``
+     - typ
+     - 0.347
+     - 0.022
+     - not measured
    * - ``final``
      - ``apb_clk``
      - fast
-     - 88
-     - 0.225
-     - 0.209 to 0.230
+     - 0.231
+     - 0.018
      - 0.021
-     - 0.016
 
-These are the flow's own figures after the ECO stage, from the layouts of commit a1570c2 that run records r08 (``base``) and r09 (``final``) sign off. The port registers are the 755 of ``core_clk`` and the 80 of ``apb_clk`` that the data ports reach without another register between. The two revisions differ by up to 43 ps in mean latency, so balance the chip to the revision that it holds.
+Mean latency and the port registers' distance from it are sign-off's, from run records r08 (``base``) and r09 (``final``). The mean is the clock's mean arrival inside the block, and the port registers' figure is the largest distance from it among the 755 registers of ``core_clk`` and the 80 of ``apb_clk`` that the data ports reach without another register between. The spread, from the earliest to the latest register, is the flow's own, from its timing of the same layouts after the ECO stage. It covers every register of the clock (11,285 of ``core_clk`` in ``base``, 11,682 in ``final``, and 88 of ``apb_clk``) and leaves out the clock gates and the SRAMs, whose clock pins lead their capture registers by 0.14 to 0.25 ns at the slow corner. The flow times no typ corner, and its own extraction puts the mean latency of ``core_clk`` up to 110 ps below sign-off's, so take its spread as an estimate. The two revisions differ by up to 55 ps in mean latency, so balance the chip to the revision that it holds.
 
 Give ``pad_sof`` for every bunch crossing, also while links are down, because every frame advances the block's local BCID, and a gap in the frames costs a few crossings until it realigns. A candidate leaves exactly 32 ``clk`` cycles after the crossing's last pad word in both revisions.
 
@@ -267,7 +273,7 @@ The block has eight scan chains. Chains 0 to 6 are clocked by ``clk`` and chain 
      - 11,356
      - 11,753
 
-The lengths were counted in the routed layouts of commit a1570c2 by following each chain from ``scan_in`` to ``scan_out``. A full load takes 1,610 shift cycles in ``base`` (64.4 us) and 1,667 in ``final`` (66.7 us). The chains are stitched by location after global placement, so their order and lengths belong to one layout. Take them from the netlist that you receive, never from another revision's.
+The lengths were counted in the routed layouts of run records r08 and r09 by following each chain from ``scan_in`` to ``scan_out``. A full load takes 1,610 shift cycles in ``base`` (64.4 us) and 1,667 in ``final`` (66.7 us). The chains are stitched by location after global placement, so their order and lengths belong to one layout. Take them from the netlist that you receive, never from another revision's.
 
 Revisions
 =========
@@ -290,16 +296,16 @@ The two revisions differ only inside the block and in what the chip's software s
      - written and read back, without effect
      - drops a candidate whose quality is above it, counted in ``CNT_QUALITY``; the reset value of 255 drops nothing
    * - Cells after synthesis
-     - 49,726
-     - 52,597
-   * - Cells in the routed layout
-     - 66,867
-     - 70,625
+     - 49,717
+     - 52,588
+   * - Placed cells, without fill
+     - 66,883
+     - 70,658
    * - Power on the ``workload`` run
-     - 44.4 mW (run record r06)
-     - not measured
+     - 45.0 mW, of which 11.6 mW in the clock tree
+     - 47.0 mW, of which 12.4 mW in the clock tree
 
-The cell counts are those of commit a1570c2, from the synthesis report and from the routed layouts without fill, decap and antenna cells. Outline, pins, supply straps and the latency of 32 cycles are the same in both revisions.
+The cell counts and power come from run records r08 (``base``) and r09 (``final``). Outline, pins, supply straps and the latency of 32 cycles are the same in both revisions.
 
 Checks left out
 ===============
