@@ -164,10 +164,13 @@ def read_report(report, top):
             if RATIO_KEYS[category] not in values or polygon is None:
                 fail(f"an item of {category} has no {RATIO_KEYS[category]} or no polygon")
             ratio = values[RATIO_KEYS[category]]
-        if cell != top:
-            say(f"an item of {category} lies in cell {cell}, not in {top}: its place is given in that cell")
         items.append({"category": category, "cell": cell, "polygon": polygon, "ratio": ratio, "values": values,
                       "limit": limits[category]})
+
+    # Nets that lie wholly inside a cell are reported once, in that cell's own coordinates
+    inner = collections.Counter(item["cell"] for item in items if item["cell"] != top)
+    for cell, count in sorted(inner.items()):
+        say(f"{count} items lie inside cell {cell}, placed in its own coordinates")
     return items
 
 
@@ -192,6 +195,22 @@ def group_nets(items):
         if item["ratio"] > net[kind][0]:
             net[kind] = (item["ratio"], item["category"], item["limit"])
     return list(nets.values())
+
+
+def split_nets(nets):
+    # Split a group whose gates the naming placed on different nets, which carry equal ratios by chance
+    split = []
+    for net in nets:
+        parts = collections.OrderedDict()
+        for place in net["places"]:
+            if place["pin"]:
+                key = place["net"] or (place["instance"], place["master"], place["pin"])
+            else:
+                key = (place["x"], place["y"])
+            parts.setdefault(key, []).append(place)
+        for places in parts.values():
+            split.append(dict(net, places=places))
+    return split
 
 
 def net_pins(def_file, wanted):
@@ -261,7 +280,12 @@ def name_gates(gds, top_name, def_file, nets):
             x, y = gate_point(polygon)
             place = {"instance": None, "master": None, "pin": None, "net": None, "x": x, "y": y}
             net["places"].append(place)
-            if cell_name != top_name or top is None:
+            if cell_name != top_name:
+                inner = layout.cell(cell_name)
+                if inner is not None:
+                    place.update(master=cell_name, pin=master_net(inner, (x, y)))
+                continue
+            if top is None:
                 continue
             point = db.DBox(x, y, x, y)
             for instance in top.each_touching_inst(point.to_itype(dbu)):
@@ -338,6 +362,7 @@ def main():
         say("no DEF given, so gates are named by cell and place only")
     if nets:
         name_gates(arguments.gds, arguments.top, arguments.def_file, nets)
+        nets = split_nets(nets)
 
     # Judge every net by its worst ratio over the metal and the via limits
     margin = arguments.margin
