@@ -77,6 +77,82 @@ Sign-off's function checks
 
 The lines and branch not reached are the default arm of the configuration's access sequence, which no reachable state takes, and the test-mode arm of the reset synchronizer's bypass, which the bench never takes because it holds ``test_mode`` low.
 
+Strict antenna check
+====================
+
+``make antenna-strict`` holds every gate of the final GDS to the kit's antenna limits for a net without a protection diode: a metal ratio of 200, summed from Metal1 up, and a via ratio of 20, summed from Via1 up. The GDS carries the cells' and the SRAMs' own layouts, so the gates behind the SRAM pins are counted too. A layer's area counts only while no diffusion is joined to the gate through that layer and the ones below it, because the charge collected while that layer is etched has no other way out. A net whose driver is joined only on a higher metal is therefore unprotected on the lower ones. A ratio up to 1.1 times its limit may stand (220 for metal, 22 for vias). The check fails on any ratio above that, and on any marker of the kit's other antenna rules.
+
+Neither the kit's antenna deck nor sign-off catches such a net. The kit's deck gives each net one diode flag, from the finished net, and then allows a metal ratio of 20,000, so any driver on the net passes it. Sign-off's DRC runs the kit's main and extra rules without the antenna deck, and takes the SRAMs as black boxes. The router's own antenna check works on the LEF abstracts and relies on the antenna values in the SRAM LEFs.
+
+How the check runs
+------------------
+
+``scripts/antenna_strict.py`` reads the kit's ``antenna.drc`` from the PDK when it runs and writes the derived deck to ``build/VARIANT/antenna/``. The repository holds no copy of it. The script makes these edits:
+
+- Every net's diode flag is set to 0, so every net is held to the limits without a diode.
+- Each layer's evaluation also reads the diffusion, and the layer's ratio term is 0 where more than 0.16 um2 of diffusion is joined at that layer.
+- Nets are reported from half of each limit, so that near misses are listed.
+- The rule values are read from the kit's own folder.
+
+Each edit must match exactly once (the floor edit twice). A newer kit deck that no longer has one of the patterns stops the check with ``deck not derived``. KLayout then runs the deck on one core, with a time-out of 90 minutes. The script reads the report database and names each listed gate by instance, pin and net, from the instance names in the GDS, the pin labels in the cell's or SRAM's own layout and the DEF. It prints a table of the nets at or over a limit and the ten worst below it, writes ``antenna_strict.figures`` beside the report and ends on a ``PASS antenna-strict`` or ``FAIL antenna-strict`` line. It also fails when the kit's deck or the GDS is missing, when KLayout fails or times out, and when the report is missing, lacks a rule or holds a value that the script cannot read.
+
+``make signoff`` runs the check after sign-off. Give it the ``THREADS`` of the build, since the stage keys hold it and another value rebuilds the layout.
+
+Self-test
+---------
+
+``make antenna-strict-selftest`` (in CI) draws a small GDS with ``scripts/antenna_bad_layout.py drawn``. An ``sg13g2_inv_1`` gate sits on 1,000 um of Metal2 whose driver is joined only on Metal3, and a twin has its driver joined on Metal2. The target passes only if the check fails on the first with a Metal2 ratio above 220 and lists nothing else. It takes a few seconds and prints::
+
+   FAIL antenna-strict: Ant.b_Metal2 ratio 828.1 above 220 on sg13g2_inv_1/A@0.72,0.96
+
+The kit's unchanged deck gives no marker on the same GDS. On the full layout, ``scripts/antenna_bad_layout.py stripped GDS COPY ananas_trg`` writes a copy of the final GDS without the router's diodes, and ``scripts/antenna_strict.py`` must fail on the copy (third row below).
+
+Results
+-------
+
+The check of commit c8cbaa2 ran on the final GDS of each revision, built from the flow of commit 481075a, which it leaves unchanged. The three runs went side by side on a loaded machine. An earlier run alone took 15 minutes and 3.5 GB of memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Deck time
+     - Nets listed
+     - At or over the limit
+     - Above 1.1 times it
+     - Worst metal ratio
+     - Verdict
+   * - ``base``
+     - 19 min
+     - 601
+     - 0
+     - 0
+     - 199.9 on ``_0276_`` (Metal4)
+     - pass
+   * - ``final``
+     - 20 min
+     - 537
+     - 0
+     - 0
+     - 199.9 on ``net1364`` (Metal3)
+     - pass
+   * - ``base`` without its 278 diodes
+     - 19 min
+     - 806
+     - 167
+     - 166
+     - 1750.4 on ``strip_charge[128]`` (Metal5)
+     - fail
+
+No via ratio reached 10 in any run, and no other antenna rule gave a marker. The worst nets of both revisions stay just under 200, and the SRAM inputs reach at most 105.0 (``base``, ``B_ADDR[7]`` of ``u_charge[3]``) and 120.7 (``final``, ``B_ADDR[7]`` of ``u_charge[5]``), so the flow needed no change. Without its diodes, the ``base`` layout fails on 166 nets, all but one of them (``net925``) from input ports to hold and port buffers, with ``strip_charge[128]`` worst at 1750.4 on Metal5. The diodes that the router's repair places are therefore what keeps these nets within the limit, and the check sees them.
+
+The check has these limits:
+
+- Input ports have no driver in the block, so their nets are judged without the driver that protects them on the chip.
+- Gates whose nets carry equal ratios are grouped first and split again only where the naming tells them apart. Without a DEF, two unnamed nets with equal ratios in cells of the same kind are listed as one.
+- Nets that lie wholly inside an SRAM are reported once for its cell, with the SRAM's internal net name. Two such nets in the 2-port SRAM reach 133.8.
+- The 1.1 margin for the via limit follows the margin that the metal limit is given.
+
 Known weaknesses
 ================
 
