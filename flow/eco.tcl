@@ -37,11 +37,11 @@ set bare [bare_ports]
 puts "eco: [llength $bare] ports meet logic without a buffer: [lmap port $bare { $port getName }]"
 set bare [llength $bare]
 
-# Drive each clock leaf whose routed wire is long with a stronger buffer. The tree builder once joined a
-# register on the far side of a macro row to a leaf in a channel, and the detour broke sign-off's clock
-# slew limit at every sink of that leaf (run record r09).
-set long_leaves [upsize_long_clock_leaves $clock_leaf_wire $clock_leaf_buffer]
-puts "eco: [llength $long_leaves] clock leaves over $clock_leaf_wire um given $clock_leaf_buffer: $long_leaves"
+# Mend each clock leaf whose routed wire is long: a stronger driver, and a buffer beside its far sinks. The
+# tree builder joined registers on the far side of a macro row to leaves in a channel, and the detour broke
+# sign-off's clock slew limit at the far registers (run record r09).
+set long_leaves [mend_long_clock_leaves $clock_leaf_wire $clock_leaf_reach $clock_leaf_buffer]
+puts "eco: [llength $long_leaves] clock leaves over $clock_leaf_wire um mended, with their far sinks: $long_leaves"
 
 if {$setup >= 0 && $hold >= 0 && $limits == 0 && $bare == 0 && [llength $long_leaves] == 0} {
     puts "eco: nothing to repair, the routed layout is final"

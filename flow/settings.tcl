@@ -91,6 +91,7 @@ set port_buffer_buses {apb_* rst_n scan_out*}
 set clock_cluster_size 8
 set clock_max_skew 0.15
 set clock_leaf_wire 1000.0
+set clock_leaf_reach 250.0
 set clock_leaf_buffer sg13g2_buf_16
 set channel_layers {north {0 1 2 3} south {4 5 6 7}}
 set branch_buffer sg13g2_buf_8

@@ -172,13 +172,17 @@ proc split_fanout {net_name limit master} {
     return $buffers
 }
 
-# Clock leaves whose routed wire is longer than the limit, with their drivers swapped for the given
-# cell. Leaves that drive buffers, clock gates or macros are trunks and are left alone.
-proc upsize_long_clock_leaves {limit master_name} {
+# Clock leaves whose routed wire is longer than the limit, with their drivers swapped for the given cell.
+# The sinks that lie farther than the reach from the driver get a buffer of that cell beside them, fed by
+# another beside the driver, so that the long wire runs between two buffers and loads no register. Leaves that drive buffers, clock gates or macros are
+# trunks and are left alone.
+proc mend_long_clock_leaves {limit reach master_name} {
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $master_name]
-    set longest [expr {round($limit * [$block getDbUnitsPerMicron])}]
-    set swapped {}
+    set longest [expr {round($limit * $dbu)}]
+    set farthest [expr {round($reach * $dbu)}]
+    set mended {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
         set driver ""
@@ -191,9 +195,32 @@ proc upsize_long_clock_leaves {limit master_name} {
                 break
             }
         }
-        if {$driver eq "" || [[$net getWire] getLength] <= $longest || [$driver getMaster] eq $master} continue
-        $driver swapMaster $master
-        lappend swapped [$net getName]
+        if {$driver eq "" || [[$net getWire] getLength] <= $longest} continue
+        if {[$driver getMaster] ne $master} { $driver swapMaster $master }
+
+        # Buffer the far sinks beside them
+        lassign [$driver getLocation] x y
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            if {abs($sink_x - $x) + abs($sink_y - $y) <= $farthest} continue
+            lappend far [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            incr sum_x $sink_x
+            incr sum_y $sink_y
+        }
+        if {[llength $far] > 0} {
+            set name clk_far_[llength $mended]
+            set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+            set buffer [insert_buffer -buffer_cell $master_name -load_pins $far -location $location -buffer_name $name \
+                -net_name $name]
+            insert_buffer -buffer_cell $master_name -load_pins [sta::find_pin "[get_full_name $buffer]/A"] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name ${name}_drive -net_name ${name}_drive
+        }
+        lappend mended "[$net getName]:[llength $far]"
     }
-    return $swapped
+    return $mended
 }
