@@ -96,11 +96,11 @@ The specification allows a drop of 3% of the 1.2 V supply on each rail, from the
      - Left to the chip's grid
      - Run
    * - ``base``
-     - 0.140% (1.68 mV on VSS)
+     - 0.141% (1.69 mV on VSS)
      - 2.86% (34.3 mV)
      - run record r08
    * - ``final``
-     - 0.281% (3.37 mV on VDD)
+     - 0.281% (3.38 mV on VDD)
      - 2.72% (32.6 mV)
      - run record r09
 
@@ -125,21 +125,21 @@ To balance the chip's tree against the block, drive each clock pin so that your 
    * - ``base``
      - ``core_clk``
      - slow
-     - 2.145
-     - 0.264
-     - 0.664
+     - 2.138
+     - 0.259
+     - 0.659
    * - ``base``
      - ``core_clk``
      - typ
-     - 1.355
-     - 0.214
+     - 1.351
+     - 0.210
      - not measured
    * - ``base``
      - ``core_clk``
      - fast
-     - 0.904
-     - 0.181
-     - 0.217
+     - 0.902
+     - 0.178
+     - 0.215
    * - ``base``
      - ``apb_clk``
      - slow
@@ -161,21 +161,21 @@ To balance the chip's tree against the block, drive each clock pin so that your 
    * - ``final``
      - ``core_clk``
      - slow
-     - 2.145
-     - 0.173
-     - 0.803
+     - 2.142
+     - 0.132
+     - 0.943
    * - ``final``
      - ``core_clk``
      - typ
-     - 1.391
-     - 0.088
+     - 1.389
+     - 0.087
      - not measured
    * - ``final``
      - ``core_clk``
      - fast
-     - 0.959
-     - 0.079
-     - 0.314
+     - 0.958
+     - 0.078
+     - 0.391
    * - ``final``
      - ``apb_clk``
      - slow
@@ -195,7 +195,7 @@ To balance the chip's tree against the block, drive each clock pin so that your 
      - 0.018
      - 0.021
 
-Mean latency and the port registers' distance from it are sign-off's, from run records r08 (``base``) and r09 (``final``). The mean is the clock's mean arrival inside the block, and the port registers' figure is the largest distance from it among the 755 registers of ``core_clk`` and the 80 of ``apb_clk`` that the data ports reach without another register between. The spread, from the earliest to the latest register, is the flow's own, from its timing of the same layouts after the ECO stage. It covers every register of the clock (11,285 of ``core_clk`` in ``base``, 11,682 in ``final``, and 88 of ``apb_clk``) and leaves out the clock gates and the SRAMs, whose clock pins lead their capture registers by 0.14 to 0.25 ns at the slow corner. The flow times no typ corner, and its own extraction puts the mean latency of ``core_clk`` up to 110 ps below sign-off's, so take its spread as an estimate. The two revisions differ by up to 55 ps in mean latency, so balance the chip to the revision that it holds.
+Mean latency and the port registers' distance from it are sign-off's, from run records r08 (``base``) and r09 (``final``). The mean is the clock's mean arrival inside the block, and the port registers' figure is the largest distance from it among the 755 registers of ``core_clk`` and the 80 of ``apb_clk`` that the data ports reach without another register between. The spread, from the earliest to the latest register, is the flow's own, from its timing of the same layouts after the ECO stage. It covers every register of the clock (11,285 of ``core_clk`` in ``base``, 11,682 in ``final``, and 88 of ``apb_clk``) and leaves out the clock gates and the SRAMs, whose clock pins lead their capture registers by 0.14 to 0.25 ns at the slow corner. The flow times no typ corner, and its own extraction puts the mean latency of ``core_clk`` up to 110 ps below sign-off's, so take its spread as an estimate. The two revisions differ by up to 56 ps in mean latency, so balance the chip to the revision that it holds.
 
 Give ``pad_sof`` for every bunch crossing, also while links are down, because every frame advances the block's local BCID, and a gap in the frames costs a few crossings until it realigns. A candidate leaves exactly 32 ``clk`` cycles after the crossing's last pad word in both revisions.
 
@@ -299,8 +299,8 @@ The two revisions differ only inside the block and in what the chip's software s
      - 49,717
      - 52,588
    * - Placed cells, without fill
-     - 66,883
-     - 70,658
+     - 66,879
+     - 70,644
    * - Power on the ``workload`` run
      - 45.0 mW, of which 11.6 mW in the clock tree
      - 47.0 mW, of which 12.4 mW in the clock tree
