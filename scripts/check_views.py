@@ -194,9 +194,10 @@ def prepare(args, results, groups):
                 results.add(False, "report", "%s can't be read: %s" % (args.report, error))
     if report is not None and "report" in groups:
         inputs = report.get("inputs", {})
-        layouts = [key for key in inputs if key.endswith("final/ananas_trg.def")]
+        # The final revision's report also holds the base layout that its frozen check starts from
+        layouts = [key for key in inputs if os.path.normpath(key) == os.path.normpath(args.layout)]
         if len(layouts) != 1 or not os.path.exists(args.layout):
-            results.add(False, "report layout", "no single final DEF among the report's inputs %s" % sorted(inputs))
+            results.add(False, "report layout", "%s is not among the report's inputs %s" % (args.layout, sorted(inputs)))
         else:
             same = inputs[layouts[0]] == sha256(args.layout)
             results.add(same, "report layout", "sign-off timed %s with %s contents as %s now has" % (
