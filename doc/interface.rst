@@ -256,7 +256,7 @@ Counters are 16 bits wide, saturate at 65,535, and are cleared by writing any va
      - ``WINDOW``
      - RW, TMR
      - 127
-     - bits 6..0, largest accepted |Δ|
+     - bits 6..0, largest accepted \|Δ\|
    * - 0x028
      - ``QUALITY_MAX``
      - RW, TMR

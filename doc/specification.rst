@@ -204,7 +204,7 @@ A tower fires when at least three of its four pads are hit. Note that tower h = 
 Match and selection
 ===================
 
-A pivot tower (h, c) is matched when it fires and at least one confirm tower (h', c') with |h' - h| <= 1 and |c' - c| <= 1 fires. Of the matched pivot towers, the one with the lowest tower ID wins. A crossing with no matched tower reads no band map word and sends no candidate, but it still has its fetch slot and clears its buffer slot.
+A pivot tower (h, c) is matched when it fires and at least one confirm tower (h', c') with \|h' - h\| <= 1 and \|c' - c\| <= 1 fires. Of the matched pivot towers, the one with the lowest tower ID wins. A crossing with no matched tower reads no band map word and sends no candidate, but it still has its fetch slot and clears its buffer slot.
 
 Band map
 ========
@@ -278,7 +278,7 @@ A centroid is computed for each layer from its twelve strips q[0..11].
 1. The peak p is the strip with the largest charge, and a tie goes to the lowest index.
 2. The layer is valid when q[p] >= max(``MIN_CHARGE``, 1) and the layer is enabled in ``STRIP_ENABLE``.
 3. The neighbours are qm = q[p-1] and qp = q[p+1], where a strip outside 0 to 11 counts as zero. The sum is qm + q[p] + qp and the difference d = qp - qm.
-4. The offset is δ = sign(d) x floor(8 |d| / sum), which lies between -4 and 4.
+4. The offset is δ = sign(d) x floor(8 \|d\| / sum), which lies between -4 and 4.
 5. The centroid, in eighths of a strip, is c = 64 f + 8 p + δ, which lies between 0 and 4088.
 
 ``CENTROID_UNITS`` units compute the centroids, and 4 to 8 are allowed. Unit u takes layer u at E15 and, when u + ``CENTROID_UNITS`` is below 8, layer u + ``CENTROID_UNITS`` one cycle later. Every centroid is complete at E20, whatever the number of units. Both revisions use four units, each serving two layers, because that comes nearest the planned size (see Size).
@@ -303,7 +303,7 @@ With trunc() as division that rounds toward zero:
 IP-pointing window
 ==================
 
-A track from the interaction point has a slope proportional to its position. The expected slope is ip = (position x ``IP_SCALE``) >> 12, and the deviation is Δ = slope - ip. The candidate passes when |Δ| <= ``WINDOW``. Otherwise it is dropped and ``CNT_WINDOW`` is incremented. The angle field carries Δ as an 8-bit two's complement number.
+A track from the interaction point has a slope proportional to its position. The expected slope is ip = (position x ``IP_SCALE``) >> 12, and the deviation is Δ = slope - ip. The candidate passes when \|Δ\| <= ``WINDOW``. Otherwise it is dropped and ``CNT_WINDOW`` is incremented. The angle field carries Δ as an 8-bit two's complement number.
 
 Fit quality
 ===========
@@ -311,7 +311,7 @@ Fit quality
 In ``final`` a crossing that passes the window gets a fit-quality word, which tells how far the centroids of the used layers lie from the fitted line. It takes the same used layers and centroids c_l as the fit, and the position and slope after their clamps. The residuals r_l are in the slope's unit, sixteenths of an eighth-strip, and the quality is in eighths of a strip:
 
 - r_l = 16 c_l - 16 position - slope x z_l, for each used layer l,
-- quality = min(255, (Σ |r_l|) >> 4).
+- quality = min(255, (Σ \|r_l\|) >> 4).
 
 The sum is exact, and the shift right by four is its only rounding. The quality is sent in bits 7..0 of the candidate. For example, layers 0 to 6 at c = 1000 and layer 7 at c = 1016 give position 1002 and slope 3, residuals 13, 7, 1, -5, -59, -65, -71 and 179, a sum of 400 and a quality of 25. A sum of 4,080 to 4,095 gives 255 unclipped, and any sum from 4,096 up is clipped to 255.
 
@@ -493,23 +493,23 @@ Clock trees
    :header-rows: 1
 
    * - Clock, corner
-     - Mean latency (ns)
-     - Spread (ns)
-     - Port registers from the mean (ns)
+     - Mean latency (ns), base / final
+     - Skew (ns), base / final
+     - Port registers from the mean (ns), base / final
    * - ``core_clk``, slow
-     - 1.769
-     - 0.455
-     - 0.108
+     - 2.138 / 2.142
+     - 0.664 / 0.964
+     - 0.259 / 0.132
    * - ``core_clk``, fast
-     - 0.740
-     - 0.175
-     - 0.050
+     - 0.902 / 0.958
+     - not reported
+     - 0.178 / 0.078
    * - ``apb_clk``, slow
-     - 0.519
-     - 0.024
-     - 0.015
+     - 0.517 / 0.546
+     - not reported
+     - 0.011 / 0.017
 
-The SRAM clocks lead their capture registers by 0.18 to 0.31 ns at the slow corner (run record r06, the flow's own figures after the ECO stage). The tree is built without copies of the clock gates, because with them the builder kept to one family of buffers and the tree came out 0.4 ns longer.
+The figures are sign-off's, from run records r08 and r09. The SRAM clocks lead their capture registers by 0.14 to 0.25 ns at the slow corner, by the flow's own timing of the same layouts. The ECO stage gives every clock leaf whose routed wire is longer than 1 mm a stronger driver and a buffer beside its far registers, because a leaf that joins a register on the far side of a macro row breaks the clock slew limit there (run record r09). The tree is built without copies of the clock gates, because with them the builder kept to one family of buffers and the tree came out 0.4 ns longer.
 
 Margins
 -------

@@ -127,9 +127,9 @@ Sign-off's function checks of commit 64d0ad8 gave:
      - 25 of 30 over all modules (85% needed), 19 of 20 in control logic
      - 25 of 30 over all modules, 19 of 20 in control logic (26 of 30 in a second run, see below)
 
-The lines and branches not reached in ``final`` are those of ``base``. The ``final`` draw put two mutants into the fit quality (a bit of the position in the residual's difference, and a bit of the copied fields in ``cand_out``), and both were caught, while a lost reset of the copied used-layer mask was proved equivalent. The survivors are the five of the ``base`` draw, at the same places, and ``go_e16`` of centroid unit 1 in control logic, so the ``mutants`` check stands open for ``final`` too.
+The lines and branches not reached in ``final`` are those of ``base``. The ``final`` draw put two mutants into the fit quality (a bit of the position in the residual's difference, and a bit of the copied fields in ``cand_out``), and both were caught, while a lost reset of the copied used-layer mask was proved equivalent. The survivors at commit 64d0ad8 were the five of the ``base`` draw, at the same places, and ``go_e16`` of centroid unit 1 in control logic. With the test-mode and band map wait tests merged, the whole sign-off of commit aaa046c caught 27 of 30 and 19 of 20 in both revisions (run records r08 and r09), so the ``mutants`` check passes for ``final`` too.
 
-CI starts the ``final`` run beside the ``base`` steps and counts it at the end. With 4 threads and nothing else running, the ``base`` run of ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` took 388 s and the ``final`` run of ``design``, ``bench``, ``coverage`` and ``mutants`` took 363 s. With 2 threads each, side by side, both took 653 s. CI gives ``base`` 8 threads and ``final`` 4, so the ``final`` run should end inside the ``base`` flow steps. The whole CI was not run with these settings.
+CI starts the ``final`` run beside the ``base`` steps and counts it at the end. With 4 threads and nothing else running, the ``base`` run of ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` took 388 s and the ``final`` run of ``design``, ``bench``, ``coverage`` and ``mutants`` took 363 s. With 2 threads each, side by side, both took 653 s. CI gives ``base`` 8 threads and ``final`` 4. The whole CI of commit aaa046c, run with 4 and 2 threads beside a whole sign-off, passed its 12 steps in 18 minutes.
 
 Note that the ``mutants`` verdict near its bar depends on the load. In the side-by-side run the proof of the bypass's constant-bit mutant finished in time and found it equivalent, so a new mutant was drawn and caught, and ``base`` reached 26 of 30. In the run alone that proof was undecided after its minute and the mutant survived.
 

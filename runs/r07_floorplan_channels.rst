@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 07: channel widths and via stacks for global route
-=====================================================
+======================================================
 
 Global routing of the ``base`` layout of run r06 ended 205 tracks over the derated capacity on the pinned placement seed, and 659 and 235 on seeds 2 and 3. This study planned the passages into the charge buffer channels from the track counts of the global router, changed the floorplan in steps, and judged every step at the first global route after the clock tree, on three placement seeds with 4 threads each, with timing after the repair on the global routes. The change was taken at commit 2f35e87 and reviewed as the plan was (DR-12 to DR-21).
 

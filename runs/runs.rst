@@ -1,8 +1,8 @@
-========
+=========
 Run table
-========
+=========
 
-Each row is a run that decided something. Its record is the file named in the first column. Timing is at the slow corner with OCV and uncertainty unless the record says otherwise.
+Each row is a run that decided something. Its record is the file named in the first column. ``signoff.csv`` holds sign-off's figures as ``signoff run ... --record`` wrote them, last in runs r08 and r09. Timing is at the slow corner with OCV and uncertainty unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +79,21 @@ Each row is a run that decided something. Its record is the file named in the fi
      - 50 tracks on 32 gcell edges (base), 239 on 180 (final)
      - 0 (router)
      - 1,133,653 (cells, base, placed)
+   * - r08_signoff_base
+     - aaa046c
+     - GDS, whole sign-off of both revisions: base SIGNOFF PASS
+     - +0.394 (shift), +0.676 (func)
+     - 0.0
+     - +0.089 (fast)
+     - 50 tracks on 32 gcell edges
+     - 0
+     - 1,253,389 (cells)
+   * - r09_signoff_final
+     - aaa046c
+     - GDS, same run: final SIGNOFF PASS, frozen to base's pins and outline
+     - +0.679 (shift), +0.742 (func)
+     - 0.0
+     - +0.070 (fast)
+     - 239 tracks on 180 gcell edges
+     - 0
+     - 1,314,506 (cells)
