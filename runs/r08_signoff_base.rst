@@ -68,6 +68,17 @@ Result
 
 The setup slack fell because the south channel's reads and the centroid units' inputs now cross wider channels, and the shift mode's worst path is a scan path between the channels. The port registers lie farther from the mean clock arrival than in r06 (0.259 against sign-off's limit of 0.5 ns), because the tree's branches are longer around the wider array.
 
-The project's own scripts on this layout: the floorplan check at placement (utilization 50.5%, 11,356 scan flops in 8 chains), the crossing and grid check of the routed layout (44 crossings into the core and 36 out of it, all timed), the views check (36 items), the strict antenna check, the scan shift simulation and the four-state reset simulation. Their results are in the table of run records (``runs.rst``).
+The project's own scripts on this layout all passed::
+
+    PASS utilization: 50.5% (cells 1133653 um2, macros 1298382 um2, core 4818636 um2), target 48.0 to 52.0%
+    PASS scan chains: 11356 of 11356 scan flops in 8 chains
+    PASS crossings func apb_clk to core_clk: 44 timed endpoints, 44 found in the netlist ...
+    PASS crossings func core_clk to apb_clk: 36 timed endpoints, 36 found in the netlist ...
+    check-views: 36 passed, 0 failed
+    PASS antenna-strict: 0 nets at or over a limit, none above 1.1 times it, worst metal ratio 199.0 on net10153
+    SCAN SHIFT PASS: 8 chains, 4862 cycles
+    RESET X PASS: no unknown output in 575 samples after reset, every read known
+
+The strict antenna check took 1,164 s on one core and listed 588 nets from half their limit. The router's diodes keep every net below the limit of 200, so the allowance up to 220 was not needed.
 
 Not run: the kit's extra DRC rules and density, and the SRAMs' insides in DRC and LVS (black boxes). Global routing still ends over its derated capacity (run r07), and that item stays in ``signoff/pending``.

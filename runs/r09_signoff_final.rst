@@ -69,4 +69,12 @@ The specification's limit of 54% for ``final`` is judged at placement by the flo
 
 The views check of this run first failed on an item of its own: the final revision's sign-off report lists the ``base`` layout as well, because the frozen check starts from it, and the check found two layouts where it expected one. It now takes the report's entry for the layout that it checks (commit 746675a). Run again on the same build, it passes 35 items and fails one: ``scan_out[6]`` has 10.6 ps less setup slack through the slow timing model than in flat timing, against a bar of 10 ps. The model errs on the safe side there, and the item stands in ``signoff/pending``.
 
+The project's other scripts on this layout passed::
+
+    PASS utilization: 51.6% (cells 1186275 um2, macros 1298382 um2, core 4818636 um2), at most 54.0%
+    PASS scan chains: 11753 of 11753 scan flops in 8 chains
+    PASS antenna-strict: 0 nets at or over a limit, none above 1.1 times it, worst metal ratio 198.4 on port_strip_charge_52_21406
+    SCAN SHIFT PASS: 8 chains, 5033 cycles
+    RESET X PASS: no unknown output in 575 samples after reset, every read known
+
 Not run: the kit's extra DRC rules and density, and the SRAMs' insides in DRC and LVS (black boxes). ``signoff run --release`` was not run, because ``signoff/pending`` is not empty.
