@@ -67,7 +67,7 @@ Result
 
 The specification's limit of 54% for ``final`` is judged at placement by the floorplan check, which gives 51.6%. Sign-off's routed figure, 54.2%, counts the tree, the hold cells and the repair buffers too.
 
-The views check of this run first failed on an item of its own: the final revision's sign-off report lists the ``base`` layout as well, because the frozen check starts from it, and the check found two layouts where it expected one. It now takes the report's entry for the layout that it checks (commit 746675a). Run again on the same build, it passes 35 items and fails one: ``scan_out[6]`` has 10.6 ps less setup slack through the slow timing model than in flat timing, against a bar of 10 ps. The model errs on the safe side there, and the item stands in ``signoff/pending``.
+The views check of this run first failed on an item of its own: the final revision's sign-off report lists the ``base`` layout as well, because the frozen check starts from it, and the check found two layouts where it expected one. It now takes the report's entry for the layout that it checks (commit 746675a). In this run the check was also disturbed by a second copy of it, started by hand in the same build folder, which made five items fail. Run again alone on the same build with the fix, it passes 35 items and fails one: ``scan_out[6]`` has 10.6 ps less setup slack through the slow timing model than in flat timing, against a bar of 10 ps. The model errs on the safe side there, and the item stands in ``signoff/pending``.
 
 The project's other scripts on this layout passed::
 
