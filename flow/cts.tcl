@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] lib flow.tcl]
 source $flow_dir/lib/ties.tcl
 source $flow_dir/lib/clock.tcl
 source $flow_dir/lib/ports.tcl
+source $flow_dir/lib/trees.tcl
 source $flow_dir/../scripts/clock_report.tcl
 open_stage place
 set block [ord::get_db_block]
@@ -38,11 +39,13 @@ add_clock_buffer clk_band_map $branch_buffer $core_clock_net [expr {([$box xMin]
 detailed_placement
 
 # Build both trees with leaves inside the fanout limit, and bound the skew so that the builder
-# balances the tree instead of spending skew on paths. Copies of the clock gates are not allowed,
-# because with them the builder kept to one family of buffers, and the tree came out 0.5 ns longer
-# with the strip port registers 0.4 ns from the mean arrival (run record r06).
+# balances the tree instead of spending skew on paths. The builder's own skew on purpose and its useful
+# skew are turned off, because with them it left the registers 0.8 ns apart at a mean latency of
+# 2.57 ns, against 0.56 ns at 1.91 ns without (design review, R-7). Copies of the clock gates are not
+# allowed, because with them the builder kept to one family of buffers, and the tree came out 0.5 ns
+# longer with the strip port registers 0.4 ns from the mean arrival (run record r06).
 set_cts_config -sink_clustering_size $clock_cluster_size
-clock_tree_synthesis -max_skew $clock_max_skew -no_gate_clones
+clock_tree_synthesis -max_skew $clock_max_skew -may_skew 0 -useful_skew 0 -no_gate_clones
 estimate_parasitics -placement
 
 # Clock each SRAM ahead of its capture registers, for the read path's margin
@@ -55,6 +58,12 @@ foreach inst $macros {
         net capture target
     puts [format "cts: %s clocked from %s, capture registers at %.3f ns" [$inst getName] $net $capture]
 }
+detailed_placement
+
+# Bring the registers of late clock gates nearer the mean arrival
+estimate_parasitics -placement
+set moved [advance_late_gates slow $gate_lateness_limit $fanout_limit]
+puts "cts: [llength $moved] clock gates moved up the tree: $moved"
 detailed_placement
 
 # Port budgets follow the tree, so read the constraints again against the built clocks
@@ -88,6 +97,7 @@ check_placement
 estimate_parasitics -placement
 report_stage_timing cts
 report_clock_tree cts $report_dir $corners
+report_tree_delays cts
 report_design_area > $report_dir/cts.area.rpt
 report_cts -out_file $report_dir/cts.tree.rpt
 save_stage cts

@@ -2,6 +2,8 @@
 
 source [file join [file dirname [info script]] lib flow.tcl]
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/ports.tcl
+source $flow_dir/lib/trees.tcl
 open_stage pdn
 
 # Keep each centroid unit beside the channel mouths that its layers' read buses leave by, the west
@@ -25,9 +27,19 @@ foreach {name box pattern} $unit_regions {
     puts "gplace: $count cells kept in region $name"
 }
 
+# Find the resets and the scan enable while each still drives its loads alone
+set tree_nets [lmap net [planned_tree_nets $tree_fanout] { $net getName }]
+
 # Place for timing, with the ports' budgets against an estimated tree
 set seed [expr {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne "" ? $::env(PLACE_SEED) : $place_seed}]
 global_placement -timing_driven -density $place_density -random_seed $seed
+
+# Buffer each reset and the scan enable through a planned tree, in place of the chains of up to 37
+# buffers that the placer's own repair strung on them (design review, R-6)
+puts "gplace: planned trees for $tree_nets"
+foreach name $tree_nets {
+    build_signal_tree [$block findNet $name] $tree_masters $tree_fanout
+}
 
 # Stitch the chains by where the flops landed
 stitch_scan_chains clk $scan_chains_core apb_clk $scan_chains_apb

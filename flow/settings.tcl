@@ -74,6 +74,13 @@ set unit_regions {
     centroid_west {100.0 500.0 705.0 1400.0} {^u_centroid\W*[02]\W}
     centroid_east {2120.0 500.0 2770.0 1400.0} {^u_centroid\W*[13]\W}
 }
+set tree_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+array set tree_load {sg13g2_buf_2 0.04 sg13g2_buf_4 0.09 sg13g2_buf_8 0.18 sg13g2_buf_16 0.4}
+set tree_wire_capacitance 0.00019
+set tree_star_share 0.6
+set tree_zone_levels 2
+set tree_fanout 8
+set repair_cell_names {^(rebuffer|fanout|load_slew|max_cap|max_length|split|wire)\d+$}
 set tie_fanout 8
 set tie_span 40.0
 set scan_chains_core 7
@@ -89,7 +96,7 @@ set port_buffer_buses {apb_* rst_n scan_out*}
 
 # Clock tree
 set clock_cluster_size 8
-set clock_max_skew 0.15
+set clock_max_skew 0.3
 set clock_leaf_wire 1000.0
 set clock_leaf_reach 250.0
 set clock_leaf_buffer sg13g2_buf_16
@@ -98,19 +105,21 @@ set branch_buffer sg13g2_buf_8
 set sram_clock_lead 0.3
 set sram_clock_buffer sg13g2_buf_4
 set sram_buffer_delay 0.1
+set gate_lateness_limit 0.15
 
 # Post-tree repair
 set capacitance_scale(slow) 1.12
 set capacitance_scale(fast) 0.88
-set hold_margin 0.1
+set hold_margin 0.02
 set fanout_limit 8
 set fanout_buffer sg13g2_buf_4
 
 # Routing stage
-# Global routing still overfills gcells at the south channel's west mouth and at the column gap's ends, by
-# one to three tracks each (50 tracks in all for base and 239 for final on the pinned seed, run record r07),
-# which detailed routing absorbs. More than this stops the stage.
-set overflow_limit 400
+# Global routing still overfills gcells at the south channel's west mouth and at the column gap's ends.
+# Between runs that change only buffer sizes or placement seeds it moved from 35 to 660 tracks (run
+# record r10), and detailed routing absorbed every such case that was routed. More than this stops the
+# stage.
+set overflow_limit 1000
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

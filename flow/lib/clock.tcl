@@ -224,3 +224,72 @@ proc mend_long_clock_leaves {limit reach master_name} {
     }
     return $mended
 }
+
+# Registers that a clock gate drives, through the buffers below it
+proc gated_registers {gate} {
+    set registers {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst findITerm X] ne "NULL" && [[$inst getMaster] getName] ne ""
+                && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers $inst
+            }
+        }
+    }
+    return $registers
+}
+
+# Move each clock gate whose registers are clocked later than the clock's registers on average by more
+# than the limit onto a net higher in the tree, so that they arrive nearer the mean. The
+# builder balances a gate's branch against the rest only coarsely, and a gate whose registers spread over
+# a channel and the band below it left them 0.8 ns after the mean (design review, R-7).
+proc advance_late_gates {corner limit fanout_limit} {
+    set block [ord::get_db_block]
+    set all {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro] || [string match *lgcp* [get_property $cell ref_name]]} continue
+        lappend all [clock_arrival $pin $corner]
+    }
+    set average [mean $all]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match *lgcp* [[$inst getMaster] getName]]} { lappend gates $inst }
+    }
+    set moved {}
+    foreach gate $gates {
+        set registers [gated_registers $gate]
+        if {![llength $registers]} continue
+        set late [expr {[mean [lmap register $registers { clock_arrival [get_pins [$register getName]/CLK] $corner }]] - $average}]
+        if {$late <= $limit} continue
+        set clock_pin [$gate findITerm CLK]
+        set arrival [clock_arrival [get_pins [$gate getName]/CLK] $corner]
+        set target [expr {$arrival - $late}]
+
+        # Take the net above the gate whose driver's arrival comes nearest the target
+        set best ""
+        set best_error 1e9
+        foreach net [lrange [clock_ancestors $clock_pin] 1 end] {
+            if {[signal_loads $net] >= $fanout_limit} continue
+            if {[catch {clock_arrival [net_driver_pin $net] $corner} driven]} continue
+            set error [expr {abs($driven - $target)}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best eq ""} continue
+        set old [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $best
+        remove_unloaded_buffers $old
+        lappend moved [format "%s:%.3f" [$gate getName] $late]
+    }
+    return $moved
+}

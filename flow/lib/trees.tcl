@@ -1,0 +1,294 @@
+# Ananas-TRG planned reset and scan-enable trees
+
+# Nets that reach the asynchronous resets of more registers than one cell may drive, with the scan enable
+proc planned_tree_nets {limit} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        set tied 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+        }
+        if {$tied} continue
+        set resets 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "RESET_B"} { incr resets }
+        }
+        if {$resets > $limit} { lappend found $net }
+    }
+    lappend found [[$block findBTerm scan_en] getNet]
+    return $found
+}
+
+# Name of a tree from what drives its root: the port, or the driver's place in the hierarchy
+proc tree_name {net} {
+    foreach port [$net getBTerms] {
+        return [expr {[$port getName] eq "scan_en" ? "se_tree" : "rst_tree_[$port getName]"}]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set name [[$iterm getInst] getName]
+        set path [expr {[string first . $name] < 0 ? "core" : [regsub {\.[^.]*$} $name ""]}]
+        return "rst_tree_[string trim [regsub -all {\W+} $path _] _]"
+    }
+    error "net [$net getName] has no driver"
+}
+
+# Take out the buffers and inverter pairs that placement hung on a net, and give their loads back to it.
+# A load behind an odd number of inverters would need the inverted signal, which these nets never feed.
+proc collapse_buffers {net} {
+    set pending [list $net 0]
+    set loads {}
+    set cells {}
+    while {[llength $pending]} {
+        set pending [lassign $pending current parity]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind] && [regexp $::repair_cell_names [$inst getName]]} {
+                lappend pending [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet] \
+                    [expr {$parity ^ ($kind eq "inv")}]
+                lappend cells $inst
+            } elseif {$parity} {
+                error "[$inst getName] takes [$net getName] through an odd number of inverters"
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    foreach iterm $loads {
+        if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    foreach inst $cells {
+        set output [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    }
+    return [llength $cells]
+}
+
+# Split points into groups of at most size, halving along the wider side, so that every group is compact
+# and all but one are full
+proc partition_points {items size} {
+    set count [llength $items]
+    if {$count <= $size} { return [list $items] }
+    set groups [expr {($count + $size - 1) / $size}]
+    set first [expr {($groups / 2) * $size}]
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    concat [partition_points [lrange $sorted 0 [expr {$first - 1}]] $size] \
+        [partition_points [lrange $sorted $first end] $size]
+}
+
+# The part of the core a point lies in: west or east of the macros, or under a macro column, told by
+# how many macros stand above it there, so that a channel, the band between rows and the south band
+# each count apart
+proc tree_zone {x y} {
+    set above 0
+    set covered 0
+    foreach box $::tree_macros {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1} continue
+        set covered 1
+        if {$y0 > $y} { incr above }
+    }
+    if {$covered} { return $above }
+    return [expr {$x < $::tree_macro_west ? "west" : "east"}]
+}
+
+# Partition into groups, each lying in one zone of the core at the lowest levels, so that leaf wires
+# never cross a channel mouth or the column gap
+proc partition_by_zone {items size zoned} {
+    if {!$zoned} { return [partition_points $items $size] }
+    set zones {}
+    foreach item $items {
+        dict lappend zones [tree_zone [lindex $item 0] [lindex $item 1]] $item
+    }
+    set groups {}
+    dict for {zone members} $zones {
+        lappend groups {*}[partition_points $members $size]
+    }
+    return $groups
+}
+
+# The row site nearest a point, as {x y orient}, so that a new buffer never lands in a macro or the gap
+proc nearest_site {x y width} {
+    set best ""
+    set best_distance 1e18
+    foreach row $::tree_rows {
+        lassign $row low bottom high orient
+        set site_x [expr {min(max($x, $low), $high - $width)}]
+        set distance [expr {abs($site_x - $x) + abs($bottom - $y)}]
+        if {$distance < $best_distance} {
+            set best [list $site_x $bottom $orient]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Input capacitance of a library pin at the slow corner, in pF
+proc pin_capacitance {master pin} {
+    if {![info exists ::pin_capacitance($master/$pin)]} {
+        set found [get_lib_pins -quiet */$master/$pin]
+        set ::pin_capacitance($master/$pin) [expr {[llength $found] ? [get_property [lindex $found 0] capacitance] : 0.0}]
+    }
+    return $::pin_capacitance($master/$pin)
+}
+
+# The smallest master, from the level's own up, whose share of its capacitance limit covers the group's
+# pins and the wire to them. The wire is the larger of the group's half perimeter and a share of the star
+# from the buffer, at the kit's fitted capacitance per micron.
+proc tree_master {masters smallest x y group dbu} {
+    set xs [lmap item $group { lindex $item 0 }]
+    set ys [lmap item $group { lindex $item 1 }]
+    set perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set star 0
+    set pins 0.0
+    foreach item $group {
+        incr star [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+        set pins [expr {$pins + [lindex $item 3]}]
+    }
+    set wire [expr {max($perimeter, $::tree_star_share * $star) / double($dbu)}]
+    set load [expr {$pins + $wire * $::tree_wire_capacitance}]
+    foreach master [lrange $masters $smallest end] {
+        if {$load <= $::tree_load($master)} { return $master }
+    }
+    return [lindex $masters end]
+}
+
+# Buffer every load of a net through a tree, one master a level from the leaves up. Each level groups the
+# pins below it by place, at most limit to a buffer, and puts the buffer at the group's centre. The last
+# buffer stands beside the root's driver. Every tree net and buffer is kept from repair.
+proc build_signal_tree {net masters limit} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [$block getDbUnitsPerMicron]
+    set prefix [tree_name $net]
+    for {set copy 1} {[$block findInst ${prefix}_0_0] ne "NULL"} {incr copy} {
+        set prefix [tree_name $net]_$copy
+    }
+    set removed [collapse_buffers $net]
+    set ::tree_macros {}
+    set ::tree_macro_west 1e18
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend ::tree_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set ::tree_macro_west [expr {min($::tree_macro_west, [$box xMin])}]
+    }
+    set ::tree_rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend ::tree_rows [list [$box xMin] [$box yMin] [$box xMax] [$row getOrient]]
+    }
+
+    # Find the loads and the root's driver
+    set items {}
+    set root_x ""
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        if {[$iterm isOutputSignal]} {
+            lassign [list $x $y] root_x root_y
+        } elseif {[$iterm isInputSignal]} {
+            set inst [$iterm getInst]
+            lappend items [list [expr {round($x)}] [expr {round($y)}] $iterm \
+                [pin_capacitance [[$inst getMaster] getName] [[$iterm getMTerm] getName]]]
+        }
+    }
+    foreach port [$net getBTerms] {
+        set box [$port getBBox]
+        set root_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set root_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set sinks [llength $items]
+
+    # Build the levels from the leaves up
+    set level 0
+    set buffers 0
+    set created {}
+    while {1} {
+        set smallest [lsearch -exact $masters [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
+        set last [expr {[llength $items] <= $limit}]
+        set next {}
+        set index 0
+        set zoned [expr {$level < $::tree_zone_levels && !$last}]
+        foreach group [partition_by_zone $items $limit $zoned] {
+            if {$last} {
+                lassign [list $root_x $root_y] x y
+            } else {
+                set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
+                set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+            }
+            set name ${prefix}_${level}_$index
+            set master [$db findMaster [tree_master $masters $smallest $x $y $group $dbu]]
+            set width [$master getWidth]
+            set buffer [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block $name]
+            [$buffer findITerm X] connect $output
+            foreach item $group {
+                set iterm [lindex $item 2]
+                if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+                $iterm connect $output
+            }
+            lassign [nearest_site $x $y $width] site_x site_y orient
+            $buffer setOrient $orient
+            $buffer setLocation $site_x $site_y
+            $buffer setPlacementStatus PLACED
+            lappend created $buffer $output
+            lappend next [list $x $y [$buffer findITerm A] [pin_capacitance [$master getName] A]]
+            incr index
+            incr buffers
+        }
+        set items $next
+        incr level
+        if {$last} break
+    }
+    [lindex $items 0 2] connect $net
+    foreach object [concat $created [list $net]] {
+        $object setDoNotTouch 1
+    }
+    puts "tree: $prefix from [$net getName], $sinks loads, $level levels, $buffers buffers in place of $removed"
+    return [list $prefix $level $buffers]
+}
+
+# Worst delay of each planned tree from its first buffer's input to its loads, at the slow corner, into
+# the stage's figures
+proc report_tree_delays {stage} {
+    set tops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^((?:rst|se)_tree\w*?)_(\d+)_(\d+)$} [$inst getName] -> prefix level index]} continue
+        if {![dict exists $tops $prefix] || $level > [lindex [dict get $tops $prefix] 0]} {
+            dict set tops $prefix [list $level [$inst getName]]
+        }
+    }
+    set lines {}
+    dict for {prefix top} $tops {
+        set start [get_pins [lindex $top 1]/A]
+        set start_time [tcl::mathfunc::max [get_property $start arrival_max_rise] [get_property $start arrival_max_fall]]
+        set worst 0.0
+        foreach leaf [get_cells ${prefix}_0_*] {
+            foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $leaf]/X]] -filter "direction == input"] {
+                foreach edge {rise fall} {
+                    set arrival [get_property $pin arrival_max_$edge]
+                    if {[string is double -strict $arrival]} { set worst [expr {max($worst, $arrival - $start_time)}] }
+                }
+            }
+        }
+        lappend lines "tree_delay_${prefix}_ns [format %.3f $worst]"
+    }
+    if {![llength $lines]} { error "no planned trees found" }
+    set channel [open $::report_dir/$stage.figures a]
+    puts $channel [join $lines "\n"]
+    close $channel
+    puts "$stage trees:\n[join $lines "\n"]"
+}
