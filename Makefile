@@ -39,6 +39,13 @@ FLOW_FILES := flow/setup.tcl flow/settings.tcl flow/lib/flow.tcl $(FUNC_SDC) $(L
 	$(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef tools/tools.mk
 stage_key = scripts/stage_key.py $(1) $(2) -- threads=$(THREADS)
 
+# Parasitics of a routed layout at the flow's corners, from OpenROAD's extraction as sign-off's are. The
+# router's own extraction gave about a quarter of their wire resistance.
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
+extract_run = mkdir -p $(2) && EXTRACT_DEF=$(1) EXTRACT_DIR=$(2) EXTRACT_CORNERS="slow fast" \
+	$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(2)/extract.log 2>&1 \
+	|| { tail -n 20 $(2)/extract.log; exit 1; }
+
 export PDK_ROOT THREADS PLATFORM_DIR PLACE_SEED PIN_PLACEMENT
 export BUILD_DIR := $(BUILD)
 export LAYOUT_SDC
@@ -83,7 +90,7 @@ $(BUILD)/pdn/ananas_trg.odb: $(BUILD)/pdn/key
 
 # Global placement and scan stitching
 $(BUILD)/gplace/key: $(BUILD)/pdn/ananas_trg.odb FORCE
-	@$(call stage_key,$@,$< flow/place_global.tcl flow/lib/scan.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)" \
+	@$(call stage_key,$@,$< flow/place_global.tcl flow/lib/scan.tcl flow/lib/ports.tcl flow/lib/trees.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)" \
 		seed=$(PLACE_SEED)
 
 $(BUILD)/gplace/ananas_trg.odb: $(BUILD)/gplace/key
@@ -98,24 +105,31 @@ $(BUILD)/place/ananas_trg.odb: $(BUILD)/place/key
 
 # Clock trees and post-tree repair
 $(BUILD)/cts/key: $(BUILD)/place/ananas_trg.odb FORCE
-	@$(call stage_key,$@,$< flow/cts.tcl flow/lib/clock.tcl flow/lib/ties.tcl flow/lib/ports.tcl scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
+	@$(call stage_key,$@,$< flow/cts.tcl flow/lib/clock.tcl flow/lib/ties.tcl flow/lib/ports.tcl flow/lib/trees.tcl \
+		scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
 
 $(BUILD)/cts/ananas_trg.odb: $(BUILD)/cts/key
 	$(call pnr_run,flow/cts.tcl) 2>&1 | tee $(BUILD)/cts/cts.log
 
 # Antenna repair, fill and detailed routing
 $(BUILD)/route/key: $(BUILD)/cts/ananas_trg.odb FORCE
-	@$(call stage_key,$@,$< flow/route.tcl flow/lib/clock.tcl scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
+	@$(call stage_key,$@,$< flow/route.tcl flow/extract.tcl flow/lib/ties.tcl flow/lib/clock.tcl scripts/clock_report.tcl \
+		$(FLOW_FILES)) "layout=$(PNR_VERSION)" "timing=$(OPENROAD_VERSION)"
 
 $(BUILD)/route/ananas_trg.odb: $(BUILD)/route/key
 	$(call pnr_run,flow/route.tcl) 2>&1 | tee $(BUILD)/route/route.log
+	$(call extract_run,$(BUILD)/route/ananas_trg.def,$(BUILD)/route/parasitics)
 
 # ECO on the routed layout, which writes the final layout and netlist
 $(BUILD)/final/key: $(BUILD)/route/ananas_trg.odb FORCE
-	@$(call stage_key,$@,$< flow/eco.tcl flow/lib/clock.tcl flow/lib/ports.tcl scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
+	@$(call stage_key,$@,$< $(BUILD)/route/parasitics/ananas_trg.slow.spef $(BUILD)/route/parasitics/ananas_trg.fast.spef \
+		flow/eco.tcl flow/final_report.tcl flow/extract.tcl flow/lib/clock.tcl flow/lib/ports.tcl flow/lib/ties.tcl \
+		flow/lib/trees.tcl scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)" "timing=$(OPENROAD_VERSION)"
 
 $(BUILD)/final/ananas_trg.odb: $(BUILD)/final/key
 	$(call pnr_run,flow/eco.tcl) 2>&1 | tee $(BUILD)/final/eco.log
+	$(call extract_run,$(BUILD)/final/ananas_trg.def,$(BUILD)/final/parasitics)
+	$(call pnr_run,flow/final_report.tcl) 2>&1 | tee $(BUILD)/final/report.log
 
 $(BUILD)/%/ananas_trg.def: $(BUILD)/%/ananas_trg.odb
 	@test -f $@
@@ -368,3 +382,26 @@ FORCE:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Cell count and area by class at each stage. It reads the stages as they stand and builds none of them,
+# so a missing stage fails the target.
+CELL_CLASS_STAGES = $(BUILD)/synth/ananas_trg.v $(foreach stage,place cts route final,$(BUILD)/$(stage)/ananas_trg.def)
+CELL_CLASS_LOG = $(BUILD)/selftest_cell_classes.log
+
+.PHONY: cell-classes cell-classes-selftest
+cell-classes:
+	@mkdir -p $(BUILD)/reports
+	@rm -f $(BUILD)/reports/cell_classes.tsv
+	scripts/cell_classes.py $(addprefix --lef ,$(LAYOUT_LEFS)) --tsv $(BUILD)/reports/cell_classes.tsv \
+		$(CELL_CLASS_STAGES) | tee $(BUILD)/reports/cell_classes.txt
+
+# The class breakdown must fail on a cell that no class takes, with the message that the case expects
+cell-classes-selftest:
+	@mkdir -p $(BUILD)
+	@case=tests/cases/cell_classes_unknown.def; item=$$(sed -n 's/^# expect: //p' $$case); \
+	echo "selftest: $$case must fail on '$$item'"; \
+	if scripts/cell_classes.py $$case > $(CELL_CLASS_LOG) 2>&1; then \
+		cat $(CELL_CLASS_LOG); echo "selftest: $$case passed the breakdown"; exit 1; \
+	fi; \
+	grep -Fx "FAIL $$item" $(CELL_CLASS_LOG) || { cat $(CELL_CLASS_LOG); echo "selftest: $$case did not fail on '$$item'"; exit 1; }; \
+	echo "selftest: the unknown cell was caught"

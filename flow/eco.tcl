@@ -8,8 +8,12 @@ set ::clock_tree_built 1
 open_stage route
 set block [ord::get_db_block]
 
-# Time the routed layout as sign-off does, on extracted wires at each corner
-extract_corners eco
+# Time the routed layout as sign-off does, on its extraction at each corner. The router's own extraction
+# gave a quarter of the wire resistance, so the ECO repaired against wires that were too fast (design
+# review, R-8).
+read_parasitics $build_dir/route/parasitics
+report_stage_timing route ""
+report_clock_tree route $report_dir $corners
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set setup [sta::worst_slack_scene $slow max]
@@ -54,7 +58,7 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0 && $bare == 0 && [llength $long_le
     buffer_bare_ports $port_buffer $port_buffer_inset * {}
     repair_design
     repair_timing -setup
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
 
     # Take the wires off every net whose pins changed, and route those nets again
@@ -75,17 +79,8 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0 && $bare == 0 && [llength $long_le
     global_connect
 }
 
-# Write the final layout and netlist before extraction, which drops the router's patches
+# Write the final layout and netlist
 set antennas [check_antennas -report_file $report_dir/final.antenna.rpt]
 puts "eco: $antennas antenna violations"
 save_stage final
 write_verilog $build_dir/final/ananas_trg.v
-extract_corners final
-report_stage_timing final ""
-report_clock_tree final $report_dir $corners
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final.electrical.rpt
-set bare [bare_ports]
-set channel [open $report_dir/final.figures a]
-puts $channel "bare_ports [llength $bare]"
-close $channel
-puts "eco: [llength $bare] ports meet logic without a buffer: [lmap port $bare { $port getName }]"

@@ -3,14 +3,16 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] lib/views.tcl]
 source [file join [file dirname [info script]] lib/corners.tcl]
-set views $::env(VIEWS_DIR)
 set_thread_count $::env(THREADS)
 
-# Read the final layout
+# Read the final layout, or the one given with the folder and corners to write
+set views [expr {[info exists ::env(EXTRACT_DIR)] ? $::env(EXTRACT_DIR) : $::env(VIEWS_DIR)}]
+set layout [expr {[info exists ::env(EXTRACT_DEF)] ? $::env(EXTRACT_DEF) : "$::env(BUILD_DIR)/final/ananas_trg.def"}]
+if {[info exists ::env(EXTRACT_CORNERS)]} { set view_corners $::env(EXTRACT_CORNERS) }
 foreach file [layout_lefs [list $sram_2p $sram_1p]] {
     read_lef $file
 }
-read_def $::env(BUILD_DIR)/final/ananas_trg.def
+read_def $layout
 
 # Extract once with the kit's nominal rules
 define_process_corner -ext_model_index 0 nominal

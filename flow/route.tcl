@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] lib flow.tcl]
 source $flow_dir/lib/clock.tcl
-source $flow_dir/../scripts/clock_report.tcl
+source $flow_dir/lib/ties.tcl
 set ::clock_tree_built 1
 open_stage cts
 
@@ -23,6 +23,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+share_tie_cells $tie_fanout $tie_span
 detailed_placement
 global_route -end_incremental
 report_stage_timing route_repair -global_routing
@@ -43,8 +44,3 @@ puts "route: $antennas antenna violations after detailed routing"
 global_connect
 save_stage route
 write_verilog $build_dir/route/ananas_trg.v
-
-# Time the routed layout on extracted wires
-extract_corners route
-report_stage_timing route ""
-report_clock_tree route $report_dir $corners

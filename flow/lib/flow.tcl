@@ -73,6 +73,13 @@ proc extract_corners {name} {
     file delete $nominal
 }
 
+# Read the parasitics that sign-off's extraction wrote for each corner
+proc read_parasitics {folder} {
+    foreach corner $::corners {
+        read_spef -corner $corner $folder/ananas_trg.$corner.spef
+    }
+}
+
 # Gcell edges and tracks over the derated capacity, from a congestion report
 proc count_overflow {report} {
     set edges 0
