@@ -2,7 +2,7 @@
 Ananas-TRG design review
 ==========================
 
-The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. A second review of the plan, after the base revision was signed off, added DR-9 to DR-11, each of which was then run on the design as it stood. The floorplan change that widened the channels (run record r07) was reviewed the same way against the requirements and the new floorplan section, on the placed and globally routed layout of that change, and added DR-12 to DR-21. Each finding below is a case that failed, with the fix that was made and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
+The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. A second review of the plan, after the base revision was signed off, added DR-9 to DR-11, each of which was then run on the design as it stood. The floorplan change that widened the channels (run record r07) was reviewed the same way against the requirements and the new floorplan section, on the placed and globally routed layout of that change, and added DR-12 to DR-21. A reading of the release 1.0 layouts added R-6 to R-10, which release 1.1 answers, and the review of its planned trees added the DR-22 rows and up. Each finding below is a case that failed, with the fix that was made and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +118,29 @@ The architecture plan was reviewed before any design work, against the requireme
      - low
      - None needed: the band map is fixed before placement, and a region only keeps its own cells inside it.
      - ``make check-floorplan-place`` (macro places)
+   * - R-6
+     - The core reset reaches its 10,309 loads through chains of repair buffers. In ``func`` at the slow corner, from ``u_core_reset.sync`` to ``u_charge[6].u_buffer.strips_e15[7]`` it passes the bypass multiplexer and 37 buffers, 6.56 ns, which leaves 1.067 ns of recovery slack. In ``shift``, ``rst_n`` to ``u_charge[2].u_buffer.strips_e15[33]`` is 7.12 ns through the same chain. ``scan_en`` is buffered the same way.
+     - high
+     - A planned tree for every reset net with more than eight loads and for ``scan_en``, built after global placement from where the loads landed, in place of the placer's buffers, and kept from repair (specification, Reset and scan-enable trees).
+     - ``tree_delay_*`` in ``final.figures``, sign-off ``slack`` (recovery and removal) of runs r10 and r11
+   * - R-7
+     - Sign-off's ``clock_skew_ns`` is 0.664 ns (``base``) and 0.964 ns (``final``) at a mean latency of 2.14 ns, and clock power is a quarter of the block's. The tree builder spent skew on purpose, and the registers behind several clock gates arrive 0.3 to 0.8 ns after the mean.
+     - medium
+     - The builder gets no skew on purpose and no useful skew, and every clock gate whose registers arrive more than 0.15 ns late is moved up the tree (specification, Clock trees). The skew target of 0.30 ns is not met (``signoff/pending``).
+     - ``clock_spread_core_clk_slow_ns`` in ``final.figures``, sign-off ``clock_skew_ns`` of runs r10 and r11
+   * - R-8
+     - The routed stage and the ECO time the layout on the router's own extraction, about a quarter of sign-off's wire resistance, so the ECO repaired against wires that were too fast, and final's clock slew was found only by sign-off.
+     - medium
+     - The routed and final layouts are extracted by OpenROAD with the kit's rules, as sign-off does, and the ECO and the final report time on those parasitics.
+     - ``route`` and ``final`` figures against sign-off's in runs r10 and r11
+   * - R-9
+     - Cells grow from 49,717 after synthesis to 66,879 placed, and area by another 10.8% from placement to route. Sign-off's routed utilization of ``final`` is 54.22%, over the specification's 54%.
+     - high
+     - The planned trees replace the placer's chains, hold repair keeps its extra margin to the SRAM inputs alone, and the tie cells that route-stage repair added back (1,907 in ``base``) are shared again.
+     - ``make cell-classes`` in runs r10 and r11, sign-off ``utilisation_pct``
+   * - R-10
+     - No spare cells, so a metal-only change after tapeout has nothing to use.
+     - medium
+     - Groups of spare cells on a grid over the standard-cell rows, inputs tied, outputs open (specification, Spare cells).
+     - sign-off of runs r10 and r11 with the spares in place
+

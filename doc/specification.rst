@@ -487,29 +487,52 @@ The grid uses Metal1 rails, Metal5 straps running east and west, and TopMetal1 s
 Clock trees
 -----------
 
-``core_clk`` enters at the middle of the south edge and drives about 11,200 registers and the nine SRAMs. Its tree gives each channel of the buffer array and the band map a branch of their own, so that the SRAM clock pins and their capture registers share the branch's delay. The SRAM clock pins hang on a buffer of their own that is fed from the branch about 0.3 ns ahead of the capture registers, because the 2P macro's read takes 6.56 ns of the 8.316 ns period at the slow corner. Leaves hold at most eight sinks, which is the PDK's fanout limit, and skew is bounded at 0.15 ns inside each branch so that the tree builder does not spend it on timing. ``apb_clk`` has a small tree of its own for its 88 registers.
+``core_clk`` enters at the middle of the south edge and drives about 11,300 registers, 104 clock gates and the nine SRAMs. The tree is planned by region, and the tree builder fills in each level inside that plan:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock, corner
-     - Mean latency (ns), base / final
-     - Skew (ns), base / final
-     - Port registers from the mean (ns), base / final
-   * - ``core_clk``, slow
-     - 2.138 / 2.142
-     - 0.664 / 0.964
-     - 0.259 / 0.132
-   * - ``core_clk``, fast
-     - 0.902 / 0.958
-     - not reported
-     - 0.178 / 0.078
-   * - ``apb_clk``, slow
-     - 0.517 / 0.546
-     - not reported
-     - 0.011 / 0.017
+   * - Level
+     - Cells
+     - Placed
+   * - Trunk
+     - the builder's buffers from the pin, sized by the builder (``sg13g2_buf_4`` to ``sg13g2_buf_16``)
+     - along the column gap and the south band
+   * - Channel branches
+     - one ``sg13g2_buf_8`` for each channel (``clk_channel_north``, ``clk_channel_south``) and one for the band map (``clk_band_map``)
+     - in the column gap at the channel's height, and below the band map
+   * - Region branches
+     - the builder's subtrees for the west pad and majority logic, the south band, the east fit and output, and the registers behind each clock gate
+     - in their regions
+   * - SRAM clocks
+     - one ``sg13g2_buf_4`` for each SRAM (``clk_lead_*``), fed from the channel branch
+     - 6 um off the macro's clock pins
+   * - Leaves
+     - at most eight sinks each, the PDK's fanout limit
+     - beside their registers
 
-The figures are sign-off's, from run records r08 and r09. The SRAM clocks lead their capture registers by 0.14 to 0.25 ns at the slow corner, by the flow's own timing of the same layouts. The ECO stage gives every clock leaf whose routed wire is longer than 1 mm a stronger driver and a buffer beside its far registers, because a leaf that joins a register on the far side of a macro row breaks the clock slew limit there (run record r09). The tree is built without copies of the clock gates, because with them the builder kept to one family of buffers and the tree came out 0.4 ns longer.
+Each channel's branch takes its four SRAMs' clock pins and their capture registers, so that both share the branch's delay. The SRAM clock pins hang on their own buffer, fed from the branch net whose arrival comes nearest 0.3 ns ahead of the capture registers, because the 2P macro's read takes 6.56 ns of the 8.316 ns period at the slow corner. The lead is a planned offset and is not counted as skew.
+
+The tree builder is given a skew limit of 0.3 ns and no skew on purpose and no useful skew, so that it balances the tree instead of spending skew on paths. It balances the registers behind a clock gate against the rest only coarsely. After the tree is built, every clock gate whose registers arrive more than 0.15 ns after the mean of all registers is moved onto a net higher in the tree, the one whose arrival brings its registers nearest the mean and that still has room under the fanout limit. The tree is built without copies of the clock gates, because with them the builder kept to one family of buffers and the tree came out 0.4 ns longer.
+
+The targets at the slow corner are a skew of at most 0.30 ns between registers (sign-off's ``clock_skew_ns``, with the flow's clock report giving the same spread), a mean latency no longer than the 2.14 ns of release 1.0, no buffer with a single load inside the tree apart from the band map's SRAM buffer, which is planned, and clock power no higher than release 1.0's on the workload. ``apb_clk`` has a small tree of its own for its 88 registers.
+
+CLOCK_TABLE
+
+Reset and scan-enable trees
+---------------------------
+
+The core reset after its synchronizer and the ``test_mode`` bypass, the APB domain's two resets, the three configuration copies' resets and ``scan_en`` each reach their loads through a planned tree. The flow builds these trees after global placement, before any repair, from where the loads landed:
+
+1. The loads are split into groups of at most eight by halving along the wider side. At the two lowest levels a group never spans two zones of the core, a zone being west or east of the macros or the space under a given number of macros in one macro column, so that leaf wires never cross a channel mouth or the column gap.
+2. Each group gets a buffer at its centre, on the nearest row site. The buffer is the smallest of ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, from the level's own size up (one size a level from the leaves), whose load budget (40, 90, 180 and 400 fF) covers the group's pins and wire.
+3. The buffers of one level are grouped the same way for the next, until one buffer remains. That buffer stands beside the tree's driver: the reset synchronizer's bypass multiplexer, or the ``scan_en`` pin.
+
+Every tree buffer and net is marked do-not-touch, so repair neither resizes nor rebuffers them. The buffers the placer's own repair had hung on these nets are taken out first. Tree buffers are named ``rst_tree_NAME_LEVEL_INDEX`` and ``se_tree_LEVEL_INDEX``. The core reset has 10,309 loads in ``base`` and takes five levels. ``scan_en`` reaches about 11,500 scan and gate enables, also in five levels.
+
+The target is that the core reset and ``scan_en`` reach every load within 3.0 ns of their tree's first buffer at the slow corner, and that recovery and removal are met in every mode and corner without buffers that repair put on these nets.
+
+TREE_TABLE
 
 Margins
 -------
