@@ -41,6 +41,17 @@ foreach name $tree_nets {
     build_signal_tree [$block findNet $name] $tree_masters $tree_fanout
 }
 
+# Take out the buffers that the placer's own repair left on data nets. Repair after placement puts back
+# those that timing needs, and the rest had cost about 34,000 um2 in base (design review, R-9).
+set placer_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^rebuffer\d+$} [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend placer_buffers [$inst getName]
+    }
+}
+if {[llength $placer_buffers]} { remove_buffers {*}$placer_buffers }
+puts "gplace: [llength $placer_buffers] buffers of the placer's repair removed"
+
 # Stitch the chains by where the flops landed
 stitch_scan_chains clk $scan_chains_core apb_clk $scan_chains_apb
 
