@@ -90,7 +90,7 @@ $(BUILD)/pdn/ananas_trg.odb: $(BUILD)/pdn/key
 
 # Global placement and scan stitching
 $(BUILD)/gplace/key: $(BUILD)/pdn/ananas_trg.odb FORCE
-	@$(call stage_key,$@,$< flow/place_global.tcl flow/lib/scan.tcl flow/lib/ports.tcl flow/lib/trees.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)" \
+	@$(call stage_key,$@,$< flow/place_global.tcl flow/lib/scan.tcl flow/lib/ports.tcl flow/lib/trees.tcl flow/lib/spares.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)" \
 		seed=$(PLACE_SEED)
 
 $(BUILD)/gplace/ananas_trg.odb: $(BUILD)/gplace/key

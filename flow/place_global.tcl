@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] lib flow.tcl]
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/ports.tcl
 source $flow_dir/lib/trees.tcl
+source $flow_dir/lib/spares.tcl
 open_stage pdn
 
 # Keep each centroid unit beside the channel mouths that its layers' read buses leave by, the west
@@ -54,6 +55,10 @@ puts "gplace: [llength $placer_buffers] buffers of the placer's repair removed"
 
 # Stitch the chains by where the flops landed
 stitch_scan_chains clk $scan_chains_core apb_clk $scan_chains_apb
+
+# Spare cells for a metal-only change, in groups on a grid (specification, Spare cells), after the chains so
+# that their flops join none
+place_spare_cells $spare_pitch $spare_mix $spare_tie $tie_fanout $spare_group_rows
 
 report_stage_timing gplace
 save_stage gplace

@@ -124,3 +124,19 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules IHP_rcx_patterns.rules
+
+# Spare cells
+set spare_pitch {220.0 170.0}
+set spare_group_rows 3
+set spare_tie sg13g2_tielo
+set spare_mix {
+    inv sg13g2_inv_2 2
+    buf sg13g2_buf_2 1
+    nand sg13g2_nand2_1 2
+    nor sg13g2_nor2_1 2
+    aoi sg13g2_a21oi_1 1
+    oai sg13g2_o21ai_1 1
+    xor sg13g2_xor2_1 2
+    mux sg13g2_mux2_1 1
+    flop sg13g2_sdfrbpq_1 2
+}

@@ -272,9 +272,11 @@ proc net_through_buffers {net} {
     foreach port [$net getBTerms] { lappend loads $port }
     return $loads
 }
+
+# Count the scan flops, spares aside, which are in no chain
 set scan_flops 0
 foreach inst $cells {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 set expected [list]
 for {set chain 0} {$chain < $scan_chains_core} {incr chain} { lappend expected clk }

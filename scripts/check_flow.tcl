@@ -17,8 +17,15 @@ utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set text [utl::redirectStringEnd]
 set lines [regexp -all -inline -line {^.*\S.*$} $text]
+
+# Take out the spare flops' clock pins, which are tied and count as unclocked, and the count above them
+# when they are all that it counts
+set spare_clocks [lsearch -all -inline -regexp $lines {^\s*spare_\d+_\d+_flop\d+/CLK$}]
+set lines [lsearch -all -inline -not -regexp $lines {^\s*spare_\d+_\d+_flop\d+/CLK$}]
+set count [llength $spare_clocks]
+set lines [lsearch -all -inline -not -exact $lines "Warning: There are $count unclocked register/latch pins."]
 result "timed $mode" [expr {[llength $lines] == 0}] \
-    "[llength $lines] lines from check_setup[expr {[llength $lines] ? ": [join [lrange $lines 0 9] {; }]" : ""}]"
+    "[llength $lines] lines from check_setup, $count tied spare clocks aside[expr {[llength $lines] ? ": [join [lrange $lines 0 9] {; }]" : ""}]"
 
 # Registers of each clock, by instance name
 set register_clock [dict create]

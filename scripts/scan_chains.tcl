@@ -58,12 +58,18 @@ proc scan_loads {net inverted} {
     return $loads
 }
 
-# Count the scan flops
+# Count the scan flops, spares aside, which are in no chain
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        incr scan_flops
+    }
 }
-puts "scan: $scan_flops scan flops in [file tail $::env(SCAN_DEF)]"
+puts "scan: $scan_flops scan flops and $spare_flops spare flops in [file tail $::env(SCAN_DEF)]"
 
 # Follow each chain from scan_in to scan_out
 set plusargs [open $::env(SCAN_PLUSARGS) w]

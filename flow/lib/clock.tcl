@@ -252,7 +252,7 @@ proc gated_registers {gate} {
 proc advance_late_gates {corner limit fanout_limit} {
     set block [ord::get_db_block]
     set all {}
-    foreach pin [all_registers -clock_pins -edge_triggered] {
+    foreach pin [all_registers -rise_clock [all_clocks] -clock_pins -edge_triggered] {
         set cell [$pin instance]
         if {[get_property $cell is_macro] || [string match *lgcp* [get_property $cell ref_name]]} continue
         lappend all [clock_arrival $pin $corner]

@@ -2,13 +2,15 @@
 
 # Repair gives every tied pin its own tie cell, which on the SRAMs' BIST and mask pins is over two thousand
 # cells. Neighbouring pins on one constant share a tie again, up to the fanout limit and within a short span.
+# Do-not-touch ties, which are the spare cells' own, are left alone, because the database refuses to move
+# their pins and an ECO looks for each spare's inputs on its group's tie.
 proc share_tie_cells {fanout span} {
     set block [ord::get_db_block]
     set reach [expr {round($span * [$block getDbUnitsPerMicron])}]
     foreach master {sg13g2_tielo sg13g2_tiehi} {
         set loads {}
         foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] ne $master} continue
+            if {[[$inst getMaster] getName] ne $master || [$inst isDoNotTouch]} continue
             set net [[lindex [$inst getITerms] 0] getNet]
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
