@@ -124,6 +124,9 @@ step flow_selftest make check-flow-selftest VARIANT=$variant THREADS=$threads
 # Show that the strict antenna check fails on a gate whose driver only a higher metal joins
 step antenna_selftest make antenna-strict-selftest VARIANT=$variant
 
+# Show that the cell class breakdown fails on a cell that no class takes
+step cell_classes_selftest make cell-classes-selftest VARIANT=$variant
+
 if [ "$variant" != final ]; then
     finish_step signoff_function_final
 fi
