@@ -524,20 +524,24 @@ Reset and scan-enable trees
 
 The core reset after its synchronizer and the ``test_mode`` bypass, the APB domain's two resets, the three configuration copies' resets and ``scan_en`` each reach their loads through a planned tree. The flow builds these trees after global placement, before any repair, from where the loads landed:
 
-1. The loads are split into groups of at most eight by halving along the wider side. At the two lowest levels a group never spans two zones of the core, a zone being west or east of the macros or the space under a given number of macros in one macro column, so that leaf wires never cross a channel mouth or the column gap.
+1. The loads are split into groups of at most eight by halving along the wider side. At the two lowest levels a group never spans two zones of the core, a zone being west or east of the macros or the space under a given number of macros in one macro column, so that leaf wires never cross a channel mouth or the column gap. At these levels a group that spans more than 300 um is halved again, however few loads it has.
 2. Each group gets a buffer at its centre, on the nearest row site. The buffer is the smallest of ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, from the level's own size up (one size a level from the leaves), whose load budget (50, 110, 220 and 500 fF) covers the group's pins and wire.
-3. The buffers of one level are grouped the same way for the next, until one buffer remains. That buffer stands beside the tree's driver: the reset synchronizer's bypass multiplexer, or the ``scan_en`` pin.
+3. The buffers of one level are grouped the same way for the next, until one buffer remains, at the centre of the tree. Where that buffer stands more than 80 um from the tree's driver (the reset synchronizer's bypass multiplexer, or the ``scan_en`` pin), an ``sg13g2_buf_16`` beside the driver drives it.
 
-Every tree buffer and net is marked do-not-touch, so repair neither resizes nor rebuffers them. The buffers the placer's own repair had hung on these nets are taken out first. Tree buffers are named ``rst_tree_NAME_LEVEL_INDEX`` and ``se_tree_LEVEL_INDEX``. The core reset has 10,309 loads in ``base`` and takes five levels. ``scan_en`` reaches about 11,500 scan and gate enables, also in five levels.
+Every tree buffer and net is marked do-not-touch, so repair neither resizes nor rebuffers them. The buffers the placer's own repair had hung on these nets are taken out first, and so are the placer's other repair buffers, which repair after placement puts back where timing needs them. Cells that global placement left inside a centroid region, tree buffers among them, join that region, because legalization pushes every other cell out of it and had moved candidate output registers and tree buffers by up to 450 um.
 
-The target is that the core reset and ``scan_en`` reach every load within 3.0 ns of their tree's first buffer at the slow corner, and that recovery and removal are met in every mode and corner without buffers that repair put on these nets.
+The clock tree builder moves clock gates towards their registers, by up to 890 um. After the clock tree is built, every load of the scan-enable tree or the core reset tree that lies more than 200 um from its leaf buffer is moved to the nearest leaf of the same tree with fewer than eight loads.
+
+Tree buffers are named ``rst_tree_NAME_LEVEL_INDEX`` and ``se_tree_LEVEL_INDEX``. The core reset has 10,309 loads in ``base`` and takes six levels. ``scan_en`` reaches about 11,500 scan and gate enables, also in six levels.
+
+The target is that the core reset and ``scan_en`` reach every load within 3.0 ns of their tree's first buffer at the slow corner, and that recovery and removal are met at every corner in both timed modes (``func`` and ``shift``) without buffers that repair put on these nets. The ``capture`` mode shares the reset paths of ``shift``, since ``test_mode`` is high in both, and is not timed apart.
 
 TREE_TABLE
 
 Spare cells
 -----------
 
-Both revisions carry spare cells for a metal-only change after tapeout, such as a changed comparator or counter in the fit quality, candidate output or configuration logic. They are placed after global placement, in groups on a grid of about 220 um by 170 um over the standard-cell rows. A grid point gets no group where the group would touch a macro, a placement blockage or a centroid region, or stand in a channel between two macros, whose mouths are the most crowded part of the route. Each group is three rows high and contains these cells:
+Both revisions carry spare cells for a metal-only change after tapeout, such as a changed comparator or counter in the fit quality, candidate output or configuration logic. They are placed after global placement, in groups on a grid of about 310 um by 200 um over the standard-cell rows. A grid point gets no group where the group would touch a macro or a placement blockage, cross the edge of a centroid region, or stand in a channel between two macros, whose mouths are the most crowded part of the route. A group that lies wholly inside a centroid region joins that region, so the centroid and fit logic has spares among its own cells. Each group is three rows high and contains these cells:
 
 .. list-table::
    :header-rows: 1
@@ -570,12 +574,12 @@ Both revisions carry spare cells for a metal-only change after tapeout, such as 
      - ``sg13g2_mux2_1``
      - 1
    * - flop
-     - ``sg13g2_sdfrbpq_1``
+     - ``sg13g2_sdfrbp_1``
      - 2
 
 A group at column C and row R of the grid names its cells ``spare_C_R_KIND_INDEX`` (for example ``spare_4_1_nand1``) and its tie cells ``spare_C_R_tieN``, with nets ``spare_C_R_tieN_net``. Every input is tied low through the group's own ``sg13g2_tielo`` cells, at most eight inputs a tie, and every output is left open. The spares are placed as firm cells, so legalization moves other cells off them, and the gates and ties are marked do-not-touch, so repair and tie sharing leave them alone. The flops are not marked, because the tree builder stops on a do-not-touch register.
 
-The spare flops take neither a clock nor a scan connection. Their clock, reset and scan pins are tied low with the rest, so each flop is held in reset with its output at 0, draws no clock power and adds no sink to the clock tree. A change that uses one connects its clock to the nearest leaf net of ``core_clk``, its reset to the core reset tree, and its scan enable to ``scan_en``, all in metal. It stays out of the scan chains, because stitching it in would reorder a chain and change the test patterns. A spare flop used in this way is therefore not scan-tested.
+The spare flops take neither a clock nor a scan connection. Their clock, reset and scan pins are tied low with the rest, so each flop is held in reset with ``Q`` at 0 and ``Q_N`` at 1, draws no clock power and adds no sink to the clock tree. Both outputs are available, so a register that resets to 1 is built from ``Q_N``. A change that uses one connects its clock, in metal, to a ``core_clk`` leaf net with fewer than eight loads or through the group's spare buffer from a full leaf, because the leaves are built up to the PDK's fanout limit of eight. Its reset goes to a core reset tree net with room in the same way. Its scan enable stays tied low and it stays out of the scan chains, because stitching it in would reorder a chain and change the test patterns. A spare flop used in this way is therefore not scan-tested.
 
 An ECO script finds the nearest unused spare of a kind with ``find_spare`` and frees its inputs with ``release_spare``, both in the flow's spare-cell library. The tie cell stays in place, because a metal-only change keeps every cell.
 

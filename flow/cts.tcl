@@ -66,6 +66,11 @@ set moved [advance_late_gates slow $gate_lateness_limit $fanout_limit]
 puts "cts: [llength $moved] clock gates moved up the tree: $moved"
 detailed_placement
 
+# Hang the clock gates that the tree builder moved, up to 890 um, on a scan-enable leaf near their new place
+foreach prefix {se_tree rst_tree_core} {
+    puts "cts: [rehome_tree_loads $prefix $tree_rehome_reach $fanout_limit] loads of $prefix moved to a nearer leaf"
+}
+
 # Port budgets follow the tree, so read the constraints again against the built clocks
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)

@@ -60,6 +60,24 @@ stitch_scan_chains clk $scan_chains_core apb_clk $scan_chains_apb
 # that their flops join none
 place_spare_cells $spare_pitch $spare_mix $spare_tie $tie_fanout $spare_group_rows
 
+# Let every cell that global placement left inside a unit's region join it. Legalization pushes the others
+# out of the region, and took candidate output registers and tree buffers up to 450 um away from their
+# neighbours.
+foreach region [$block getRegions] {
+    set joined 0
+    foreach box [$region getBoundaries] {
+        foreach inst [$block getInsts] {
+            if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+            lassign [$inst getLocation] x y
+            if {$x >= [$box xMin] && $x + [[$inst getMaster] getWidth] <= [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $region addInst $inst
+                incr joined
+            }
+        }
+    }
+    puts "gplace: $joined other cells joined region [$region getName]"
+}
+
 report_stage_timing gplace
 save_stage gplace
 write_verilog $build_dir/gplace/ananas_trg.v

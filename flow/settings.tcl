@@ -80,6 +80,15 @@ set tree_wire_capacitance 0.00019
 set tree_star_share 0.6
 set tree_zone_levels 2
 set tree_fanout 8
+
+# A group at the zoned levels spans at most this many microns. Split by count alone, a leaf of the scan
+# enable reached four clock gates 845 um apart and took 0.8 ns of the tree's 3.01 ns in base.
+set tree_leaf_span 300.0
+
+# A tree's top buffer stands at its centre, and gets a driver of its own beside the root when it lies
+# farther than this. It is kept inside the port buffer's reach, so that a tree on a port counts as buffered.
+set tree_root_reach 80.0
+set tree_rehome_reach 200.0
 set repair_cell_names {^(rebuffer|fanout|load_slew|max_cap|max_length|split|wire)\d+$}
 set tie_fanout 8
 set tie_span 40.0
@@ -126,7 +135,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules IHP_rcx_patterns.rules
 
 # Spare cells
-set spare_pitch {220.0 170.0}
+set spare_pitch {310.0 200.0}
 set spare_group_rows 3
 set spare_tie sg13g2_tielo
 set spare_mix {
@@ -138,5 +147,5 @@ set spare_mix {
     oai sg13g2_o21ai_1 1
     xor sg13g2_xor2_1 2
     mux sg13g2_mux2_1 1
-    flop sg13g2_sdfrbpq_1 2
+    flop sg13g2_sdfrbp_1 2
 }

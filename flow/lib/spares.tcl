@@ -57,7 +57,8 @@ proc boxes_overlap {a b} {
 }
 
 # Put a group of spare cells on each point of a grid over the core whose footprint lies in standard-cell rows,
-# clear of macros, placement blockages and placement regions, which the placer keeps for their own units.
+# clear of macros and placement blockages. A group that lies wholly inside a unit's placement region joins
+# that region.
 # Inputs are tied, outputs left open. Cells are FIRM, so that legalization moves other cells off them. Gates,
 # ties and tie nets are do-not-touch so that repair and tie sharing leave them alone; the flops are not,
 # because the clock tree builder stops on a do-not-touch register (ODB-0370).
@@ -92,9 +93,10 @@ proc place_spare_cells {pitch mix tie_master fanout rows} {
         set box [$blockage getBBox]
         lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    set region_boxes {}
     foreach region [$block getRegions] {
         foreach box [$region getBoundaries] {
-            lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend region_boxes [list $region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
         }
     }
 
@@ -147,6 +149,19 @@ proc place_spare_cells {pitch mix tie_master fanout rows} {
                 if {$clear && [boxes_overlap $footprint $keepout]} { set clear 0 }
             }
 
+            # A group inside a unit's region joins it, and one across a region's edge is left out
+            set home NULL
+            foreach entry $region_boxes {
+                lassign $entry region box
+                if {![boxes_overlap $footprint $box]} continue
+                lassign $box low_x low_y high_x high_y
+                if {$x0 >= $low_x && $y0 >= $low_y && $x0 + $group_width <= $high_x && $y0 + $group_height <= $high_y} {
+                    set home $region
+                } else {
+                    set clear 0
+                }
+            }
+
             # Keep out of the channels between macros too. They hold only the charge buffers' logic, and
             # their mouths are the most crowded gcells of the global route.
             set north 0
@@ -195,6 +210,7 @@ proc place_spare_cells {pitch mix tie_master fanout rows} {
             }
             foreach object $created {
                 if {![string match *_flop* [$object getName]]} { $object setDoNotTouch 1 }
+                if {$home ne "NULL" && ![string match *_net [$object getName]]} { $home addInst $object }
             }
             incr groups
         }

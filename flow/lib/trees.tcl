@@ -74,18 +74,24 @@ proc collapse_buffers {net} {
 
 # Split points into groups of at most size, halving along the wider side, so that every group is compact
 # and all but one are full
-proc partition_points {items size} {
+proc partition_points {items size {span 0}} {
     set count [llength $items]
-    if {$count <= $size} { return [list $items] }
-    set groups [expr {($count + $size - 1) / $size}]
-    set first [expr {($groups / 2) * $size}]
     set xs [lmap item $items { lindex $item 0 }]
     set ys [lmap item $items { lindex $item 1 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= $size && ($span <= 0 || $count < 2 || max($width, $height) <= $span)} { return [list $items] }
+
+    # Halve by count, or split a group that fits by count but spreads too far
+    if {$count <= $size} {
+        set first [expr {$count / 2}]
+    } else {
+        set groups [expr {($count + $size - 1) / $size}]
+        set first [expr {($groups / 2) * $size}]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
-    concat [partition_points [lrange $sorted 0 [expr {$first - 1}]] $size] \
-        [partition_points [lrange $sorted $first end] $size]
+    concat [partition_points [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
+        [partition_points [lrange $sorted $first end] $size $span]
 }
 
 # The part of the core a point lies in: west or east of the macros, or under a macro column, told by
@@ -114,7 +120,7 @@ proc partition_by_zone {items size zoned} {
     }
     set groups {}
     dict for {zone members} $zones {
-        lappend groups {*}[partition_points $members $size]
+        lappend groups {*}[partition_points $members $size $::tree_span]
     }
     return $groups
 }
@@ -166,8 +172,8 @@ proc tree_master {masters smallest x y group dbu} {
 }
 
 # Buffer every load of a net through a tree, one master a level from the leaves up. Each level groups the
-# pins below it by place, at most limit to a buffer, and puts the buffer at the group's centre. The last
-# buffer stands beside the root's driver. Every tree net and buffer is kept from repair.
+# pins below it by place, at most limit to a buffer, and puts the buffer at the group's centre. Every tree
+# net and buffer is kept from repair.
 proc build_signal_tree {net masters limit} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -185,6 +191,8 @@ proc build_signal_tree {net masters limit} {
         lappend ::tree_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         set ::tree_macro_west [expr {min($::tree_macro_west, [$box xMin])}]
     }
+    set ::tree_span [expr {round($::tree_leaf_span * $dbu)}]
+
     set ::tree_rows {}
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -223,12 +231,8 @@ proc build_signal_tree {net masters limit} {
         set index 0
         set zoned [expr {$level < $::tree_zone_levels && !$last}]
         foreach group [partition_by_zone $items $limit $zoned] {
-            if {$last} {
-                lassign [list $root_x $root_y] x y
-            } else {
-                set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
-                set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
-            }
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
             set name ${prefix}_${level}_$index
             set master [$db findMaster [tree_master $masters $smallest $x $y $group $dbu]]
             set width [$master getWidth]
@@ -253,7 +257,27 @@ proc build_signal_tree {net masters limit} {
         incr level
         if {$last} break
     }
-    [lindex $items 0 2] connect $net
+    # Drive the top buffer, which stands at the centre of the tree, from a buffer beside the root when the
+    # two lie far apart. With the top beside the root, its wires to the next level spanned the die and took
+    # up to 1.25 ns.
+    lassign [lindex $items 0] top_x top_y top_input
+    if {abs($top_x - $root_x) + abs($top_y - $root_y) > $::tree_root_reach * $dbu} {
+        set master [$db findMaster [lindex $masters end]]
+        set name ${prefix}_${level}_0
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block $name]
+        [$buffer findITerm X] connect $output
+        $top_input connect $output
+        lassign [nearest_site $root_x $root_y [$master getWidth]] site_x site_y orient
+        $buffer setOrient $orient
+        $buffer setLocation $site_x $site_y
+        $buffer setPlacementStatus PLACED
+        lappend created $buffer $output
+        set top_input [$buffer findITerm A]
+        incr level
+        incr buffers
+    }
+    $top_input connect $net
     foreach object [concat $created [list $net]] {
         $object setDoNotTouch 1
     }
@@ -291,4 +315,48 @@ proc report_tree_delays {stage} {
     puts $channel [join $lines "\n"]
     close $channel
     puts "$stage trees:\n[join $lines "\n"]"
+}
+
+# Hang each load that moved far from its leaf buffer, as clock gates do when the clock tree is built, on
+# the nearest leaf of the same tree that has room under the fanout limit
+proc rehome_tree_loads {prefix reach limit} {
+    set block [ord::get_db_block]
+    set reach [expr {$reach * [$block getDbUnitsPerMicron]}]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^${prefix}_0_\\d+\$" [$inst getName]]} { lappend leaves $inst }
+    }
+    set moved 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set net [[$leaf findITerm X] getNet]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $reach} continue
+
+            # Find the nearest leaf with room
+            set best ""
+            set best_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            foreach other $leaves {
+                set other_net [[$other findITerm X] getNet]
+                if {[$other_net getITermCount] > $limit} continue
+                lassign [$other getLocation] other_x other_y
+                set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$distance < $best_distance} {
+                    set best $other_net
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} continue
+            $net setDoNotTouch 0
+            $best setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $best
+            $net setDoNotTouch 1
+            $best setDoNotTouch 1
+            incr moved
+        }
+    }
+    return $moved
 }
