@@ -143,4 +143,43 @@ The architecture plan was reviewed before any design work, against the requireme
      - medium
      - Groups of spare cells on a grid over the standard-cell rows, inputs tied, outputs open (specification, Spare cells).
      - sign-off of runs r10 and r11 with the spares in place
-
+   * - DR-22
+     - The reset and scan-enable trees missed their 3.0 ns at the slow corner, and nothing in the flow read the figure. A scan-enable leaf reached four clock gates 845 um apart (0.8 ns), the top buffer beside the root drove wires across the die (up to 1.25 ns), legalization pushed tree buffers and candidate output registers out of the centroid regions by up to 450 um, and the clock tree builder then moved clock gates by up to 890 um from the leaves that served them.
+     - high
+     - Groups at the two lowest levels span at most 300 um, the top buffer stands at the tree's centre with a driver beside the root, cells that global placement left in a region join it, and loads that end up more than 200 um from their leaf move to the nearest leaf with room after the clock tree (specification, Reset and scan-enable trees).
+     - ``tree_delay_*`` in ``final.figures`` of runs r10 and r11
+   * - DR-23
+     - Tree nets are marked do-not-touch, so repair cannot mend them. Route-stage repair reported crosstalk on the core reset's upper nets and a slew miss at ``rst_tree_core_3_1/X``, which drove 2,247 um. A glitch on the reset's top net would reset the whole core domain.
+     - medium
+     - The top buffer now stands at the tree's centre, which shortens the upper nets. Slew is judged by sign-off's ``electrical`` and the flow's final electrical report, both on the tree nets too. Crosstalk is not analysed, because no limit asks for it, and no net is shielded.
+     - sign-off ``electrical`` and ``final.electrical.rpt`` of runs r10 and r11
+   * - DR-24
+     - Tree nets cross the most congested gcells. On the reviewed base layout they were among the nets on 41 of the 59 overflowing gcell edges, 21 of them leaves of the core reset, at the south channel's west mouth.
+     - medium
+     - Not closed. The overflow stands in ``signoff/pending``.
+     - ``route.congestion.rpt``, run records r10 and r11
+   * - DR-25
+     - The late-gate move chooses a net by its arrival alone, so ``u_charge[2].u_buffer.u_word1_gate.u_cell`` was hung 845 um from its new driver.
+     - low
+     - Not changed. A limit of 300 um between a moved gate and its new driver was tried with other changes and the clock spread at the tree stage rose from 0.44 to 0.80 ns, so it was not kept. The ECO's long-leaf mend and sign-off's clock slew limit cover such wires.
+     - sign-off ``clocks`` of runs r10 and r11
+   * - DR-26
+     - A spare flop used in a metal-only change needs a clock, but the ``core_clk`` leaves are built up to the fanout limit of eight, so the nearest leaf may have no room. Tied clock, reset and scan pins could also trouble sign-off's equivalence, structure or constraint checks.
+     - medium
+     - The specification says to take a leaf with room or to drive the flop through the group's spare buffer, and keeps the used flop out of the chains. The spares stay in place for every sign-off check.
+     - whole sign-off of runs r10 and r11
+   * - DR-27
+     - The first grid left no spares across the middle of the block (all 13 points of five grid rows), so the candidate output logic by the east pins was up to 601 um from a group and no group stood in a centroid region. The flop had no inverted output for a register that resets to 1.
+     - medium
+     - Groups may stand wholly inside a centroid region and join it, the grid is 310 um by 200 um (48 groups, about 1% of the cell area), and the flops are ``sg13g2_sdfrbp_1`` with ``Q`` and ``Q_N``.
+     - ``gplace.log`` (spares line) of runs r10 and r11
+   * - DR-28
+     - Only the placer's repair buffers are taken out, not its inverter pairs, and tie nets keep chains of up to 15 buffers and inverters (a ``tiehi`` of ``u_charge[7]`` reaches 84 reset pins through them).
+     - low
+     - Not changed. Tie sharing after each repair takes most of the extra ties back.
+     - ``make cell-classes`` of runs r10 and r11
+   * - DR-29
+     - The specification named recovery and removal in every mode, but sign-off times ``func`` and ``shift`` only.
+     - low
+     - The target now names the two timed modes and says that ``capture`` shares the reset paths of ``shift``.
+     - specification, Reset and scan-enable trees
