@@ -525,7 +525,7 @@ Reset and scan-enable trees
 The core reset after its synchronizer and the ``test_mode`` bypass, the APB domain's two resets, the three configuration copies' resets and ``scan_en`` each reach their loads through a planned tree. The flow builds these trees after global placement, before any repair, from where the loads landed:
 
 1. The loads are split into groups of at most eight by halving along the wider side. At the two lowest levels a group never spans two zones of the core, a zone being west or east of the macros or the space under a given number of macros in one macro column, so that leaf wires never cross a channel mouth or the column gap. At these levels a group that spans more than 300 um is halved again, however few loads it has.
-2. Each group gets a buffer at its centre, on the nearest row site. The buffer is the smallest of ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, from the level's own size up (one size a level from the leaves), whose load budget (50, 110, 220 and 500 fF) covers the group's pins and wire.
+2. Each group gets a buffer at its centre, on the nearest row site. The buffer is the smallest of ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, from the level's own size up (one size a level from the leaves), whose load budget (30, 110, 220 and 500 fF) covers the group's pins and wire.
 3. The buffers of one level are grouped the same way for the next, until one buffer remains, at the centre of the tree. Where that buffer stands more than 80 um from the tree's driver (the reset synchronizer's bypass multiplexer, or the ``scan_en`` pin), an ``sg13g2_buf_16`` beside the driver drives it.
 
 Every tree buffer and net is marked do-not-touch, so repair neither resizes nor rebuffers them. The buffers the placer's own repair had hung on these nets are taken out first, and so are the placer's other repair buffers, which repair after placement puts back where timing needs them. Cells that global placement left inside a centroid region, tree buffers among them, join that region, because legalization pushes every other cell out of it and had moved candidate output registers and tree buffers by up to 450 um.

@@ -78,6 +78,9 @@ foreach region [$block getRegions] {
     puts "gplace: $joined other cells joined region [$region getName]"
 }
 
+# Join the new cells' supply pins to the grid
+global_connect
+
 report_stage_timing gplace
 save_stage gplace
 write_verilog $build_dir/gplace/ananas_trg.v

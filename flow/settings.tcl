@@ -75,7 +75,9 @@ set unit_regions {
     centroid_east {2120.0 500.0 2770.0 1400.0} {^u_centroid\W*[13]\W}
 }
 set tree_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-array set tree_load {sg13g2_buf_2 0.05 sg13g2_buf_4 0.11 sg13g2_buf_8 0.22 sg13g2_buf_16 0.5}
+# A leaf on sg13g2_buf_2 with eight scan enables 558 um apart took 0.52 ns, the largest step of final's
+# scan-enable tree, so that cell takes only the lightest leaves
+array set tree_load {sg13g2_buf_2 0.03 sg13g2_buf_4 0.11 sg13g2_buf_8 0.22 sg13g2_buf_16 0.5}
 set tree_wire_capacitance 0.00019
 set tree_star_share 0.6
 set tree_zone_levels 2
