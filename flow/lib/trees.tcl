@@ -237,7 +237,7 @@ proc build_signal_tree {net masters limit} {
             set master [$db findMaster [tree_master $masters $smallest $x $y $group $dbu]]
             set width [$master getWidth]
             set buffer [odb::dbInst_create $block $master $name]
-            set output [odb::dbNet_create $block $name]
+            set output [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm X] connect $output
             foreach item $group {
                 set iterm [lindex $item 2]
@@ -265,7 +265,7 @@ proc build_signal_tree {net masters limit} {
         set master [$db findMaster [lindex $masters end]]
         set name ${prefix}_${level}_0
         set buffer [odb::dbInst_create $block $master $name]
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm X] connect $output
         $top_input connect $output
         lassign [nearest_site $root_x $root_y [$master getWidth]] site_x site_y orient
