@@ -12,6 +12,18 @@ set block [ord::get_db_block]
 # gave a quarter of the wire resistance, so the ECO repaired against wires that were too fast (design
 # review, R-8).
 read_parasitics $build_dir/route/parasitics
+
+# Give the registers that take the pad and strip inputs more hold margin. The port budgets' reference
+# register is picked here with both corners loaded, and sign-off, one corner at a time, found strip_bcid[75]
+# 14 ps short of hold at the fast corner (run record r10).
+set port_hold_margin 0.05
+set port_clocks {}
+foreach cell [all_fanout -from [get_ports {pad_data[*] pad_valid[*] pad_sof strip_*}] -endpoints_only -only_cells] {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $pin] && ![get_property $cell is_macro]} { lappend port_clocks $pin }
+}
+set_clock_uncertainty -hold [expr {0.05 + $port_hold_margin}] $port_clocks
+puts "eco: [llength $port_clocks] port registers get $port_hold_margin ns more hold margin"
 report_stage_timing route ""
 report_clock_tree route $report_dir $corners
 set slow [sta::find_scene slow]
