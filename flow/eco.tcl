@@ -18,7 +18,7 @@ read_parasitics $build_dir/route/parasitics
 # 14 ps short of hold at the fast corner (run record r10).
 set port_hold_margin 0.05
 set port_clocks {}
-foreach cell [all_fanout -from [get_ports {pad_data[*] pad_valid[*] pad_sof strip_*}] -endpoints_only -only_cells] {
+foreach cell [get_fanout -from [get_ports {pad_data[*] pad_valid[*] pad_sof strip_*}] -endpoints_only -only_cells] {
     set pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {[llength $pin] && ![get_property $cell is_macro]} { lappend port_clocks $pin }
 }
