@@ -19,12 +19,12 @@ ananas_trg-final,bench_latency_cycles,32
 ananas_trg-final,cell_area_um2,1.31451e+06
 ananas_trg-final,core_area_um2,4.81864e+06
 ananas_trg-final,die_area_um2,4.91706e+06
-ananas_trg-final,excepted_endpoints,22370
+ananas_trg-final,excepted_endpoints,22372
 ananas_trg-final,exceptions,18
 ananas_trg-final,hold_slack_ns,0.069937
 ananas_trg-final,max_delays_ns,53.316
 ananas_trg-final,period_ns,8.316
-ananas_trg-final,power_mw,47.0328
+ananas_trg-final,power_mw,45.9243
 ananas_trg-final,setup_slack_ns,0.679341
 ananas_trg-final,synth_cells,52588
 ananas_trg-final,timed_endpoints,69786
