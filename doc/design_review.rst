@@ -2,7 +2,7 @@
 Ananas-TRG design review
 ==========================
 
-The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. A second review of the plan, after the base revision was signed off, added DR-9 to DR-11, each of which was then run on the design as it stood. The floorplan change that widened the channels (run record r07) was reviewed the same way against the requirements and the new floorplan section, on the placed and globally routed layout of that change, and added DR-12 to DR-21. A reading of the release 1.0 layouts added R-6 to R-10, which release 1.1 answers, and the review of its planned trees added the DR-22 rows and up. Each finding below is a case that failed, with the fix that was made and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
+The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. A second review of the plan, after the base revision was signed off, added DR-9 to DR-11, each of which was then run on the design as it stood. The floorplan change that widened the channels (run record r07) was reviewed the same way against the requirements and the new floorplan section, on the placed and globally routed layout of that change, and added DR-12 to DR-21. A reading of the release 1.0 layouts added R-6 to R-10, which release 1.1 answers, and the review of its planned trees and spare cells added DR-22 to DR-29. DR-30 to DR-32 were found while the views and sign-off of release 1.1 were checked. Each finding below is a case that failed, with the fix that was made and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +183,18 @@ The architecture plan was reviewed before any design work, against the requireme
      - low
      - The target now names the two timed modes and says that ``capture`` shares the reset paths of ``shift``.
      - specification, Reset and scan-enable trees
+   * - DR-30
+     - Each tree buffer and the net it drove had the same name (``se_tree_2_12``), so static timing read the nets' SPEF nodes (``se_tree_2_12:121``) as instance pins and lost the parasitics of 3,280 nets in ``final``. Sign-off's ``parasitics`` check failed the same way, and the router read the SPEF without a warning.
+     - high
+     - Tree nets are named ``NAME_net`` (commit d87bbf0).
+     - sign-off ``parasitics`` of runs r10 and r11
+   * - DR-31
+     - The flow times both corners in one session, where sign-off times one at a time. Its worst hold at the fast corner in ``base`` read +0.033 ns, where sign-off found ``strip_bcid[75]`` 14 ps short.
+     - high
+     - The ECO stage gives the registers behind the pad and strip inputs 50 ps more hold margin.
+     - sign-off ``slack`` of runs r10 and r11
+   * - DR-32
+     - The timing model counts each input's wire twice: the chip's driver sees its whole capacitance at the pin, and the model also times an ideal ramp through its resistance, which made the model's clock about 3 ps late at the slow corner. Lumping the wire into the pin brings the clock path within 0.1 ps of flat timing, but then shows a second error of the model writer, whose setup tables for ``apb_paddr[3]`` and a few other APB inputs lie 5 to 15.5 ps above its own timing, and ``base`` fails the views check at 11.6 ps.
+     - low
+     - Not changed. The views check passes within its 10 ps bar without the change, at 9.9 ps on ``apb_paddr[3]`` in ``base`` (run records r10 and r11), so the next layout change can push it over.
+     - ``make check-views`` of runs r10 and r11

@@ -515,9 +515,43 @@ Each channel's branch takes its four SRAMs' clock pins and their capture registe
 
 The tree builder is given a skew limit of 0.3 ns and no skew on purpose and no useful skew, so that it balances the tree instead of spending skew on paths. It balances the registers behind a clock gate against the rest only coarsely. After the tree is built, every clock gate whose registers arrive more than 0.15 ns after the mean of all registers is moved onto a net higher in the tree, the one whose arrival brings its registers nearest the mean and that still has room under the fanout limit. The tree is built without copies of the clock gates, because with them the builder kept to one family of buffers and the tree came out 0.4 ns longer.
 
-The targets at the slow corner are a skew of at most 0.30 ns between registers (sign-off's ``clock_skew_ns``, with the flow's clock report giving the same spread), a mean latency no longer than the 2.14 ns of release 1.0, no buffer with a single load inside the tree apart from the band map's SRAM buffer, which is planned, and clock power no higher than release 1.0's on the workload. ``apb_clk`` has a small tree of its own for its 88 registers.
+The targets at the slow corner are a skew of at most 0.30 ns between registers (sign-off's ``clock_skew_ns``, beside the flow's spread from the earliest to the latest register), a mean latency no longer than the 2.14 ns of release 1.0, no buffer with a single load inside the tree apart from the band map's SRAM buffer, which is planned, and clock power no higher than release 1.0's on the workload. ``apb_clk`` has a small tree of its own for its 88 registers.
 
-CLOCK_TABLE
+The routed layouts of runs r10 (``base``) and r11 (``final``) give, at the slow corner, from the flow's final report on OpenROAD's extraction and from sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ``base``, r10
+     - ``final``, r11
+   * - ``core_clk`` mean latency (ns)
+     - at most 2.14
+     - 2.162
+     - 2.089
+   * - ``core_clk`` spread over the registers, flow (ns)
+     - at most 0.30
+     - 0.673 (1.939 to 2.611)
+     - 0.720 (1.650 to 2.370)
+   * - sign-off's ``clock_skew_ns``
+     - at most 0.30
+     - 0.610
+     - 0.408
+   * - port registers, furthest from the mean (ns)
+     - sign-off's port skew limit
+     - 0.243
+     - 0.106
+   * - clock gates moved up the tree
+     - 
+     - 11
+     - 7
+   * - tree buffers with a single load
+     - none
+     - 135
+     - 69
+
+The skew target, ``base``'s mean latency and the single-load buffers are not met, and they stand in ``signoff/pending``. The spread comes from the registers behind clock gates and from the tree builder's leaves in the channels, which it balances against the rest only coarsely.
 
 Reset and scan-enable trees
 ---------------------------
@@ -536,7 +570,43 @@ Tree buffers are named ``rst_tree_NAME_LEVEL_INDEX`` and ``se_tree_LEVEL_INDEX``
 
 The target is that the core reset and ``scan_en`` reach every load within 3.0 ns of their tree's first buffer at the slow corner, and that recovery and removal are met at every corner in both timed modes (``func`` and ``shift``) without buffers that repair put on these nets. The ``capture`` mode shares the reset paths of ``shift``, since ``test_mode`` is high in both, and is not timed apart.
 
-TREE_TABLE
+The trees of runs r10 and r11, with the worst delay from each tree's first buffer to its loads at the slow corner, from the flow's final report on OpenROAD's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Loads (``base`` / ``final``)
+     - Levels
+     - Buffers
+     - Worst delay, ``base`` (ns)
+     - Worst delay, ``final`` (ns)
+   * - core reset (``rst_tree_core``)
+     - 10,309 / 10,706
+     - 6
+     - 1,543 / 1,614
+     - 2.078
+     - 2.700
+   * - ``scan_en`` (``se_tree``)
+     - 11,477 / 11,874
+     - 6
+     - 1,714 / 1,781
+     - 2.321
+     - 2.417
+   * - APB resets (``rst_tree_u_apb``, ``_1``)
+     - 39 and 47
+     - 2 or 3
+     - 6 to 8
+     - 0.380, 0.430
+     - 0.547, 0.393
+   * - configuration copies (``rst_tree_u_cfg``, ``_1``, ``_2``)
+     - 53 each
+     - 3 or 4
+     - 9 to 14
+     - 0.633 to 0.757
+     - 0.649 to 0.665
+
+After the clock tree, 75 loads of the scan-enable tree and 21 of the core reset (55 and 25 in ``final``) were moved to a nearer leaf.
 
 Spare cells
 -----------
