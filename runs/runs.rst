@@ -2,7 +2,7 @@
 Run table
 =========
 
-Each row is a run that decided something. Its record is the file named in the first column. ``signoff.csv`` holds sign-off's figures as ``signoff run ... --record`` wrote them, last in runs r08 and r09. Timing is at the slow corner with OCV and uncertainty unless the record says otherwise.
+Each row is a run that decided something. Its record is the file named in the first column. ``signoff.csv`` holds sign-off's figures as ``signoff run ... --record`` wrote them, last in runs r08 and r09, with the power and excepted endpoints of ``final`` renewed in run r11. Timing is at the slow corner with OCV and uncertainty unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,21 @@ Each row is a run that decided something. Its record is the file named in the fi
      - 239 tracks on 180 gcell edges
      - 0
      - 1,314,506 (cells)
+   * - r10_release_base
+     - 5b2e766
+     - GDS, whole sign-off of both revisions from a clean clone: base SIGNOFF PASS
+     - +0.228 (func), +3.995 (shift)
+     - 0.0
+     - +0.033 (fast)
+     - 37 tracks on 28 gcell edges
+     - 0
+     - 1,251,314 (cells)
+   * - r11_release_final
+     - 5b2e766
+     - GDS, same run: final SIGNOFF PASS, frozen to base's pins and outline
+     - +0.741 (func), +3.773 (shift)
+     - 0.0
+     - +0.071 (fast)
+     - 183 tracks on 121 gcell edges
+     - 0
+     - 1,305,192 (cells)
