@@ -96,15 +96,15 @@ The specification allows a drop of 3% of the 1.2 V supply on each rail, from the
      - Left to the chip's grid
      - Run
    * - ``base``
-     - 0.141% (1.69 mV on VSS)
-     - 2.86% (34.3 mV)
-     - run record r08
+     - 0.171% (2.05 mV on VDD)
+     - 2.83% (33.9 mV)
+     - run record r10
    * - ``final``
-     - 0.281% (3.38 mV on VDD)
-     - 2.72% (32.6 mV)
-     - run record r09
+     - 0.217% (2.60 mV on VSS)
+     - 2.78% (33.4 mV)
+     - run record r11
 
-Both revisions take the same rails, so keep the chip's own drop down to the feed points within 2.72% (32.6 mV). In both revisions the worst VDD point lies west of the charge buffer array beside the north channel's west mouth (x = 705 to 711 um, y = 1,558 to 1,565 um), where the block leaves out its via stacks from the straps down to the cell rails and feeds that area from the stacks on either side.
+Both revisions take the same rails, so keep the chip's own drop down to the feed points within 2.78% (33.4 mV). In both revisions the worst points are clock buffers at the south channel's west mouth (x = 718 to 768 um, y = 828 to 1,006 um), where the block leaves out its via stacks from the straps down to the cell rails and feeds that area from the stacks on either side.
 
 Clocks
 ======
@@ -125,77 +125,77 @@ To balance the chip's tree against the block, drive each clock pin so that your 
    * - ``base``
      - ``core_clk``
      - slow
-     - 2.138
-     - 0.259
-     - 0.659
+     - 2.162
+     - 0.243
+     - 0.673
    * - ``base``
      - ``core_clk``
      - typ
-     - 1.351
-     - 0.210
+     - 1.375
+     - 0.160
      - not measured
    * - ``base``
      - ``core_clk``
      - fast
-     - 0.902
-     - 0.178
-     - 0.215
+     - 0.925
+     - 0.115
+     - 0.275
    * - ``base``
-     - ``apb_clk``
-     - slow
-     - 0.517
-     - 0.011
-     - 0.013
-   * - ``base``
-     - ``apb_clk``
-     - typ
-     - 0.326
-     - 0.006
-     - not measured
-   * - ``base``
-     - ``apb_clk``
-     - fast
-     - 0.217
-     - 0.005
-     - 0.005
-   * - ``final``
-     - ``core_clk``
-     - slow
-     - 2.142
-     - 0.132
-     - 0.943
-   * - ``final``
-     - ``core_clk``
-     - typ
-     - 1.389
-     - 0.087
-     - not measured
-   * - ``final``
-     - ``core_clk``
-     - fast
-     - 0.958
-     - 0.078
-     - 0.391
-   * - ``final``
      - ``apb_clk``
      - slow
      - 0.546
-     - 0.017
-     - 0.021
-   * - ``final``
+     - 0.015
+     - 0.020
+   * - ``base``
      - ``apb_clk``
      - typ
      - 0.347
-     - 0.022
+     - 0.021
      - not measured
-   * - ``final``
+   * - ``base``
      - ``apb_clk``
      - fast
      - 0.231
      - 0.018
-     - 0.021
+     - 0.024
+   * - ``final``
+     - ``core_clk``
+     - slow
+     - 2.090
+     - 0.106
+     - 0.720
+   * - ``final``
+     - ``core_clk``
+     - typ
+     - 1.334
+     - 0.094
+     - not measured
+   * - ``final``
+     - ``core_clk``
+     - fast
+     - 0.905
+     - 0.077
+     - 0.292
+   * - ``final``
+     - ``apb_clk``
+     - slow
+     - 0.538
+     - 0.022
+     - 0.029
+   * - ``final``
+     - ``apb_clk``
+     - typ
+     - 0.343
+     - 0.024
+     - not measured
+   * - ``final``
+     - ``apb_clk``
+     - fast
+     - 0.228
+     - 0.019
+     - 0.025
 
-Mean latency and the port registers' distance from it are sign-off's, from run records r08 (``base``) and r09 (``final``). The mean is the clock's mean arrival inside the block, and the port registers' figure is the largest distance from it among the 755 registers of ``core_clk`` and the 80 of ``apb_clk`` that the data ports reach without another register between. The spread, from the earliest to the latest register, is the flow's own, from its timing of the same layouts after the ECO stage. It covers every register of the clock (11,285 of ``core_clk`` in ``base``, 11,682 in ``final``, and 88 of ``apb_clk``) and leaves out the clock gates and the SRAMs, whose clock pins lead their capture registers by 0.14 to 0.25 ns at the slow corner. The flow times no typ corner, and its own extraction puts the mean latency of ``core_clk`` up to 110 ps below sign-off's, so take its spread as an estimate. The two revisions differ by up to 56 ps in mean latency, so balance the chip to the revision that it holds.
+Mean latency and the port registers' distance from it are sign-off's, from run records r10 (``base``) and r11 (``final``). The mean is the clock's mean arrival inside the block, and the port registers' figure is the largest distance from it among the 755 registers of ``core_clk`` and the 80 of ``apb_clk`` that the data ports reach without another register between. The spread, from the earliest to the latest register, is the flow's own, from its final report on the same layouts and the same extraction as sign-off's, whose mean latency it matches within 1 ps. It covers every register of the clock (11,285 of ``core_clk`` in ``base``, 11,682 in ``final``, and 88 of ``apb_clk``) and leaves out the clock gates and the SRAMs, whose clock pins lead their capture registers by up to 0.23 ns in ``base`` and 0.51 ns in ``final`` at the slow corner. The flow times no typ corner. The two revisions differ by up to 72 ps in mean latency, so balance the chip to the revision that it holds. Sign-off's ``clock_skew_ns`` is 0.610 ns in ``base`` and 0.408 ns in ``final``, above the 0.30 ns that release 1.1 aimed at.
 
 Give ``pad_sof`` for every bunch crossing, also while links are down, because every frame advances the block's local BCID, and a gap in the frames costs a few crossings until it realigns. A candidate leaves exactly 32 ``clk`` cycles after the crossing's last pad word in both revisions.
 
@@ -223,6 +223,8 @@ The resets ``rst_n`` (core domain) and ``apb_rst_n`` (APB domain) are active low
 The SRAM contents are kept by every reset, and the band map is never cleared, so you must load it after power-up. At power-up, assert both resets and release them in either order, then load the band map and the configuration and clear ``STATUS.CORE_RESET_SEEN`` by writing 1. After any later core reset, reload the configuration and check ``STATUS.CORE_RESET_SEEN``, which also records a core reset that an upset in the block caused. Note that a band map ``HIGH`` write that was in progress when a core reset came is made again after it with a cleared low half, so reload that entry too. The specification, Resets, gives the full behaviour.
 
 In test mode, with ``test_mode`` high, both resets bypass their synchronizers and act directly on every register of their domain, also while the clock is stopped (the specification, Resets in test mode).
+
+Inside the block the core reset, the APB domain's resets, the configuration copies' resets and ``scan_en`` each reach their registers through a buffer tree of their own, which the flow plans from the registers' places (the specification, Reset and scan-enable trees). At the slow corner the core reset reaches every register within 2.08 ns of its tree's first buffer in ``base`` and 2.70 ns in ``final``, ``scan_en`` within 2.32 and 2.42 ns, and the worst recovery slack is 5.01 and 4.19 ns (run records r10 and r11). In test mode a reset that you assert at ``rst_n`` reaches the registers through the same tree.
 
 Scan
 ====
@@ -273,7 +275,7 @@ The block has eight scan chains. Chains 0 to 6 are clocked by ``clk`` and chain 
      - 11,356
      - 11,753
 
-The lengths were counted in the routed layouts of run records r08 and r09 by following each chain from ``scan_in`` to ``scan_out``. A full load takes 1,610 shift cycles in ``base`` (64.4 us) and 1,667 in ``final`` (66.7 us). The chains are stitched by location after global placement, so their order and lengths belong to one layout. Take them from the netlist that you receive, never from another revision's.
+The lengths were counted in the layouts of run records r10 and r11 by following each chain from ``scan_in`` to ``scan_out``. A full load takes 1,610 shift cycles in ``base`` (64.4 us) and 1,667 in ``final`` (66.7 us). The chains are stitched by location after global placement, so their order and lengths belong to one layout. Take them from the netlist that you receive, never from another revision's.
 
 Revisions
 =========
@@ -299,13 +301,13 @@ The two revisions differ only inside the block and in what the chip's software s
      - 49,717
      - 52,588
    * - Placed cells, without fill
-     - 66,879
-     - 70,644
+     - 62,578
+     - 65,872
    * - Power on the ``workload`` run
-     - 45.0 mW, of which 11.6 mW in the clock tree
-     - 47.0 mW, of which 12.4 mW in the clock tree
+     - 44.7 mW, of which 11.3 mW in the clock tree
+     - 45.9 mW, of which 11.4 mW in the clock tree
 
-The cell counts and power come from run records r08 (``base``) and r09 (``final``). Outline, pins, supply straps and the latency of 32 cycles are the same in both revisions.
+The cell counts and power come from run records r10 (``base``) and r11 (``final``). Both counts include 912 spare cells and their ties (the specification, Spare cells). Outline, pins, supply straps and the latency of 32 cycles are the same in both revisions.
 
 Checks left out
 ===============
