@@ -390,6 +390,18 @@ Global routing
 
 The pinned seed ends with 37 tracks of overflow on 28 gcell edges, and seeds 2 and 3 with 41 and 30 (global routing of the route stage with ``PLACE_SEED``, stopped after it). The overflow stays at the south channel's west mouth and the column gap's ends, and stands in ``signoff/pending``.
 
+The project's own scripts on this layout, in the same ``make signoff``, passed::
+
+    PASS utilization: 51.2% (cells 1169163 um2, macros 1298382 um2, core 4818636 um2), target 48.0 to 52.0%
+    PASS scan chains: 11356 of 11356 scan flops in 8 chains
+    check_flow: all passed
+    check-views: 36 passed, 0 failed
+    PASS antenna-strict: 0 nets at or over a limit, none above 1.1 times it, worst metal ratio 199.2 on u_charge[4].u_buffer._0009_
+    SCAN SHIFT PASS: 8 chains, 4862 cycles
+    RESET X PASS: no unknown output in 575 samples after reset, every read known
+
+The worst port of the views check is ``apb_paddr[3]``, whose setup slack is 9.9 ps lower through the slow timing model than in flat timing, within the bar of 10 ps by 0.1 ps (design review, DR-32). ``make signoff`` exited 0.
+
 Not run
 =======
 

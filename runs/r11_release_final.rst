@@ -101,4 +101,16 @@ Global routing ends with 183 tracks of overflow on 121 gcell edges on the pinned
 
 The views check passes all 36 items on the views of this layout, so the item of run r09 is closed. ``scan_out[6]`` has 3.8 ps less setup slack through the slow model than in flat timing, against 10.6 ps in run r09. The worst port of this revision is ``apb_rst_n``, whose setup slack is 7.5 ps higher through the slow model, and in ``base`` it is ``apb_paddr[3]``, 9.9 ps lower, within the bar of 10 ps by 0.1 ps. The cause of the model's errors was found (design review, DR-32) and left as it is.
 
+The project's own scripts on this layout, in the same ``make signoff``, passed::
+
+    PASS utilization: 52.3% (cells 1221940 um2, macros 1298382 um2, core 4818636 um2), at most 54.0%
+    PASS scan chains: 11753 of 11753 scan flops in 8 chains
+    check_flow: all passed
+    check-views: 36 passed, 0 failed
+    PASS antenna-strict: 0 nets at or over a limit, none above 1.1 times it, worst metal ratio 200.0 on u_charge[2].u_buffer._0095_
+    SCAN SHIFT PASS: 8 chains, 5033 cycles
+    RESET X PASS: no unknown output in 575 samples after reset, every read known
+
+The floorplan check judges utilization at placement, 52.3%, against the specification's 54%. The routed figure, sign-off's, is given above.
+
 Not run: the kit's extra DRC rules and density, and the SRAMs' insides in DRC and LVS (black boxes). ``signoff run --release`` was not run, because ``signoff/pending`` is not empty.
