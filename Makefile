@@ -105,8 +105,8 @@ $(BUILD)/place/ananas_trg.odb: $(BUILD)/place/key
 
 # Clock trees and post-tree repair
 $(BUILD)/cts/key: $(BUILD)/place/ananas_trg.odb FORCE
-	@$(call stage_key,$@,$< flow/cts.tcl flow/lib/clock.tcl flow/lib/ties.tcl flow/lib/ports.tcl flow/lib/trees.tcl \
-		scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
+	@$(call stage_key,$@,$< flow/cts.tcl flow/lib/clock.tcl flow/lib/balance.tcl flow/lib/ties.tcl flow/lib/ports.tcl \
+		flow/lib/trees.tcl scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)"
 
 $(BUILD)/cts/ananas_trg.odb: $(BUILD)/cts/key
 	$(call pnr_run,flow/cts.tcl) 2>&1 | tee $(BUILD)/cts/cts.log
@@ -123,11 +123,13 @@ $(BUILD)/route/ananas_trg.odb: $(BUILD)/route/key
 # ECO on the routed layout, which writes the final layout and netlist
 $(BUILD)/final/key: $(BUILD)/route/ananas_trg.odb FORCE
 	@$(call stage_key,$@,$< $(BUILD)/route/parasitics/ananas_trg.slow.spef $(BUILD)/route/parasitics/ananas_trg.fast.spef \
-		flow/eco.tcl flow/final_report.tcl flow/extract.tcl flow/lib/clock.tcl flow/lib/ports.tcl flow/lib/ties.tcl \
+		flow/eco.tcl flow/final_report.tcl flow/extract.tcl flow/lib/clock.tcl flow/lib/balance.tcl flow/lib/ports.tcl flow/lib/ties.tcl \
 		flow/lib/trees.tcl scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)" "timing=$(OPENROAD_VERSION)"
 
 $(BUILD)/final/ananas_trg.odb: $(BUILD)/final/key
-	$(call pnr_run,flow/eco.tcl) 2>&1 | tee $(BUILD)/final/eco.log
+	ECO_INPUT=route ECO_OUTPUT=eco ECO_BALANCE=1 $(call pnr_run,flow/eco.tcl) 2>&1 | tee $(BUILD)/final/eco.log
+	$(call extract_run,$(BUILD)/eco/ananas_trg.def,$(BUILD)/eco/parasitics)
+	ECO_INPUT=eco ECO_OUTPUT=final ECO_BALANCE=0 $(call pnr_run,flow/eco.tcl) 2>&1 | tee $(BUILD)/final/eco2.log
 	$(call extract_run,$(BUILD)/final/ananas_trg.def,$(BUILD)/final/parasitics)
 	$(call pnr_run,flow/final_report.tcl) 2>&1 | tee $(BUILD)/final/report.log
 

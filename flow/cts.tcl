@@ -5,6 +5,7 @@ source $flow_dir/lib/ties.tcl
 source $flow_dir/lib/clock.tcl
 source $flow_dir/lib/ports.tcl
 source $flow_dir/lib/trees.tcl
+source $flow_dir/lib/balance.tcl
 source $flow_dir/../scripts/clock_report.tcl
 open_stage place
 set block [ord::get_db_block]
@@ -46,6 +47,11 @@ detailed_placement
 # longer with the strip port registers 0.4 ns from the mean arrival (run record r06).
 set_cts_config -sink_clustering_size $clock_cluster_size
 clock_tree_synthesis -max_skew $clock_max_skew -may_skew 0 -useful_skew 0 -no_gate_clones
+if {$gate_buffer_reach > 0} {
+    set pulled [pull_gate_buffers $gate_buffer_reach]
+    puts "cts: [llength $pulled] buffers that a clock gate drives alone moved beside their gate"
+    detailed_placement
+}
 estimate_parasitics -placement
 
 # Clock each SRAM ahead of its capture registers, for the read path's margin
@@ -66,9 +72,28 @@ set moved [advance_late_gates slow $gate_lateness_limit $fanout_limit]
 puts "cts: [llength $moved] clock gates moved up the tree: $moved"
 detailed_placement
 
+# Balance the core clock's tree by buffer size, moving late branches up a level and taking out late
+# single-load buffers, then take out every other single-load buffer whose removal widens nothing. Off in
+# this release: the balanced tree's spread of 0.26 to 0.34 ns at this stage became 0.43 to 0.57 ns on the
+# routed layouts of four of the five trials of run record r12.
+if {$clock_balance_passes > 0} {
+    set history [balance_clock_tree core_clk slow $tree_masters_by_size $clock_balance_width $clock_balance_margin \
+        $clock_balance_passes $clock_balance_max_slew $clock_balance_keep $fanout_limit]
+    puts "cts: core_clk balanced, registers from earliest to latest by pass: $history"
+    lassign [trim_single_load_clock_buffers core_clk slow $clock_balance_keep $clock_balance_width 0.0] removed kept
+    puts "cts: $removed single-load clock buffers taken out, $kept kept for balance"
+    detailed_placement
+}
+
 # Hang the clock gates that the tree builder moved, up to 890 um, on a scan-enable leaf near their new place
 foreach prefix {se_tree rst_tree_core} {
     puts "cts: [rehome_tree_loads $prefix $tree_rehome_reach $fanout_limit] loads of $prefix moved to a nearer leaf"
+}
+if {$tree_leaf_resize} {
+    foreach prefix {se_tree rst_tree_core} {
+        puts "cts: [resize_tree_leaves $prefix $tree_masters] leaves of $prefix sized again for their loads"
+    }
+    detailed_placement
 }
 
 # Port budgets follow the tree, so read the constraints again against the built clocks

@@ -3,15 +3,25 @@
 source [file join [file dirname [info script]] lib flow.tcl]
 source $flow_dir/lib/clock.tcl
 source $flow_dir/lib/ports.tcl
+source $flow_dir/lib/balance.tcl
 source $flow_dir/../scripts/clock_report.tcl
 set ::clock_tree_built 1
-open_stage route
+
+# Two rounds: the first reads the routed layout and may balance the clock tree, the second reads the first's
+# layout on its own extraction and repairs what the first round's rerouting moved. Balancing in one round
+# only left a hold miss of 13 ps at the fast corner in final, on a scan path whose capture clock the
+# rerouted tree had moved (run record r12, trial b). On the layouts of runs r10 and r11 the second round
+# finds nothing to repair.
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+set eco_balance $::env(ECO_BALANCE)
+open_stage $eco_input
 set block [ord::get_db_block]
 
 # Time the routed layout as sign-off does, on its extraction at each corner. The router's own extraction
 # gave a quarter of the wire resistance, so the ECO repaired against wires that were too fast (design
 # review, R-8).
-read_parasitics $build_dir/route/parasitics
+read_parasitics $build_dir/$eco_input/parasitics
 
 # Give the registers that take the pad and strip inputs more hold margin. The port budgets' reference
 # register is picked here with both corners loaded, and sign-off, one corner at a time, found strip_bcid[75]
@@ -24,8 +34,8 @@ foreach cell [get_fanout -from [get_ports {pad_data[*] pad_valid[*] pad_sof stri
 }
 set_clock_uncertainty -hold [expr {0.05 + $port_hold_margin}] $port_clocks
 puts "eco: [llength $port_clocks] port registers get $port_hold_margin ns more hold margin"
-report_stage_timing route ""
-report_clock_tree route $report_dir $corners
+report_stage_timing $eco_input ""
+report_clock_tree $eco_input $report_dir $corners
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set setup [sta::worst_slack_scene $slow max]
@@ -59,7 +69,16 @@ set bare [llength $bare]
 set long_leaves [mend_long_clock_leaves $clock_leaf_wire $clock_leaf_reach $clock_leaf_buffer]
 puts "eco: [llength $long_leaves] clock leaves over $clock_leaf_wire um mended, with their far sinks: $long_leaves"
 
-if {$setup >= 0 && $hold >= 0 && $limits == 0 && $bare == 0 && [llength $long_leaves] == 0} {
+# Balance the core clock's tree again by buffer size on the extracted wires, where routing widened the
+# registers' arrivals past the window of the tree stage, when the settings ask for it. Routing moved single
+# registers by up to 0.3 ns against the tree stage's estimate in the trials of run record r12.
+set times [lsort -real [dict values [register_clock_arrivals core_clk slow]]]
+set spread [expr {[lindex $times end] - [lindex $times 0]}]
+puts [format "eco: core_clk registers %.3f to %.3f ns at the slow corner, spread %.3f ns" [lindex $times 0] [lindex $times end] $spread]
+
+set balance [expr {$eco_balance && $clock_balance_eco > 0 && $spread > $clock_balance_width}]
+
+if {$setup >= 0 && $hold >= 0 && $limits == 0 && $bare == 0 && [llength $long_leaves] == 0 && !$balance} {
     puts "eco: nothing to repair, the routed layout is final"
 } else {
     set before [net_signatures]
@@ -67,6 +86,11 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0 && $bare == 0 && [llength $long_le
     # Repair on the extracted wires, then legalize the new and resized cells among the fill
     remove_fillers
     global_route -start_incremental
+    if {$balance} {
+        set history [balance_clock_tree core_clk slow $tree_masters_by_size $clock_balance_width $clock_balance_margin \
+            $clock_balance_eco $clock_balance_max_slew $clock_balance_keep $fanout_limit 0]
+        puts "eco: core_clk balanced by size, registers from earliest to latest by pass: $history"
+    }
     buffer_bare_ports $port_buffer $port_buffer_inset * {}
     repair_design
     repair_timing -setup
@@ -94,5 +118,5 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0 && $bare == 0 && [llength $long_le
 # Write the final layout and netlist
 set antennas [check_antennas -report_file $report_dir/final.antenna.rpt]
 puts "eco: $antennas antenna violations"
-save_stage final
-write_verilog $build_dir/final/ananas_trg.v
+save_stage $eco_output
+if {$eco_output eq "final"} { write_verilog $build_dir/final/ananas_trg.v }

@@ -91,6 +91,18 @@ set tree_leaf_span 300.0
 # farther than this. It is kept inside the port buffer's reach, so that a tree on a port counts as buffered.
 set tree_root_reach 80.0
 set tree_rehome_reach 200.0
+
+# A group above the zoned levels spans at most this many microns, 0 for no limit. Split by count alone, the
+# core reset's level-3 buffer drove eight buffers over 1,000 by 1,200 um on 4.3 mm of wire, which took 0.70 ns
+# in one routing of final and 1.19 ns in another, and twice the wire width made it 1.46 ns (run record r12).
+# A limit of 600 um kept both trees within 2.9 ns in trial d of that record, but it changes the placement,
+# and no layout with it has been signed off, so it is off in this release.
+set tree_upper_span 0.0
+
+# Size each leaf of the scan-enable and core reset trees again after loads move to it (1) or not (0). In a
+# trial of run record r12, a leaf on sg13g2_buf_2 that took three moved clock gates drove 0.15 pF and put
+# the scan enable's last gate 3.06 ns after its root. Off in this release for the reason above.
+set tree_leaf_resize 0
 set repair_cell_names {^(rebuffer|fanout|load_slew|max_cap|max_length|split|wire)\d+$}
 set tie_fanout 8
 set tie_span 40.0
@@ -117,6 +129,24 @@ set sram_clock_lead 0.3
 set sram_clock_buffer sg13g2_buf_4
 set sram_buffer_delay 0.1
 set gate_lateness_limit 0.15
+
+# A buffer that a clock gate drives alone moves beside the gate where it lies farther than this, 0 for never.
+# Off in this release: in trial f of run record r12 it left final short of setup and hold after routing.
+set gate_buffer_reach 0.0
+
+# Balancing after the tree builder: a window around the median arrival at the slow corner, the margin that a
+# branch keeps from its far end, passes at the tree stage (0 for none), the clock slew limit at the slow
+# corner for a smaller buffer, the planned buffers that stay, and passes of balancing by size on the
+# extracted wires in the ECO stage's first round (0 for none). Both are off in this release, because no
+# trial of run record r12 met the skew target on a routed layout together with the other targets: the tree
+# stage reached 0.26 to 0.34 ns, and the routed layouts spread over 0.30 to 0.57 ns.
+set tree_masters_by_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_balance_width 0.26
+set clock_balance_margin 0.03
+set clock_balance_passes 0
+set clock_balance_max_slew 0.20
+set clock_balance_keep {^clk_lead_}
+set clock_balance_eco 0
 
 # Post-tree repair
 set capacitance_scale(slow) 1.12

@@ -24,9 +24,9 @@ proc report_clock_tree {stage report_dir corners} {
         set name [get_name $clock]
         set pins {}
         foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-            set cell [$pin instance]
-            if {[get_property $cell is_macro]} continue
-            if {[string match *lgcp* [get_property $cell ref_name]]} continue
+            # The router's timer does not mark the SRAMs as macros, so ask the database
+            set master [[ord::get_db] findMaster [get_property [$pin instance] ref_name]]
+            if {[$master isBlock] || [string match *lgcp* [$master getName]]} continue
             lappend pins $pin
         }
         foreach corner $corners {
@@ -68,6 +68,39 @@ proc report_clock_tree {stage report_dir corners} {
     dict for {corner values} $leads {
         lappend figures "sram_lead_${corner}_min_ns [format %.3f [tcl::mathfunc::min {*}$values]]"
         lappend figures "sram_lead_${corner}_max_ns [format %.3f [tcl::mathfunc::max {*}$values]]"
+    }
+
+    # Buffers of each clock's tree that drive a single load, the SRAMs' planned lead buffers counted apart
+    foreach clock [all_clocks] {
+        set single 0
+        set planned 0
+        set pending {}
+        foreach source [get_property $clock sources] {
+            set port [[ord::get_db_block] findBTerm [get_full_name $source]]
+            if {$port ne "NULL"} { lappend pending [$port getNet] }
+        }
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $master] && [[$iterm getMTerm] getName] eq "A"} {
+                    set output [[$inst findITerm X] getNet]
+                    set loads 0
+                    foreach load [$output getITerms] { incr loads [$load isInputSignal] }
+                    if {$loads == 1} {
+                        if {[string match clk_lead_* [$inst getName]]} { incr planned } else { incr single }
+                    }
+                    lappend pending $output
+                } elseif {[string match *lgcp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend pending [[$inst findITerm GCLK] getNet]
+                }
+            }
+        }
+        set name [get_name $clock]
+        lappend lines "$name tree: $single buffers with a single load, and $planned SRAM lead buffers with one"
+        lappend figures "clock_single_load_buffers_${name} $single"
     }
 
     set channel [open $report_dir/$stage.clock.rpt w]

@@ -111,9 +111,14 @@ proc tree_zone {x y} {
 }
 
 # Partition into groups, each lying in one zone of the core at the lowest levels, so that leaf wires
-# never cross a channel mouth or the column gap
-proc partition_by_zone {items size zoned} {
-    if {!$zoned} { return [partition_points $items $size] }
+# never cross a channel mouth or the column gap, and each within the upper span above them but for the top
+proc partition_by_zone {items size zoned {top 0}} {
+    if {!$zoned} {
+        # A span limit that leaves every item alone would never reach the top: then split by count alone
+        set groups [partition_points $items $size [expr {$top ? 0 : $::tree_upper_span_dbu}]]
+        if {[llength $groups] >= [llength $items]} { set groups [partition_points $items $size] }
+        return $groups
+    }
     set zones {}
     foreach item $items {
         dict lappend zones [tree_zone [lindex $item 0] [lindex $item 1]] $item
@@ -192,6 +197,7 @@ proc build_signal_tree {net masters limit} {
         set ::tree_macro_west [expr {min($::tree_macro_west, [$box xMin])}]
     }
     set ::tree_span [expr {round($::tree_leaf_span * $dbu)}]
+    set ::tree_upper_span_dbu [expr {round($::tree_upper_span * $dbu)}]
 
     set ::tree_rows {}
     foreach row [$block getRows] {
@@ -230,7 +236,7 @@ proc build_signal_tree {net masters limit} {
         set next {}
         set index 0
         set zoned [expr {$level < $::tree_zone_levels && !$last}]
-        foreach group [partition_by_zone $items $limit $zoned] {
+        foreach group [partition_by_zone $items $limit $zoned $last] {
             set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
             set name ${prefix}_${level}_$index
@@ -359,4 +365,38 @@ proc rehome_tree_loads {prefix reach limit} {
         }
     }
     return $moved
+}
+
+# Size each leaf of a planned tree again for the loads it has after rehome_tree_loads, never smaller than it
+# was. A leaf that took clock gates moved by the clock tree builder kept the size chosen for its first loads:
+# in final, an sg13g2_buf_2 then drove 0.15 pF and took 0.52 ns, and the scan enable reached its last clock
+# gate 3.06 ns after its root.
+proc resize_tree_leaves {prefix masters} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [$block getDbUnitsPerMicron]
+    set resized 0
+    foreach leaf [$block getInsts] {
+        if {![regexp "^${prefix}_0_\\d+\$" [$leaf getName]]} continue
+        set group {}
+        foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend group [list $x $y $iterm [pin_capacitance [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]]
+        }
+        if {![llength $group]} continue
+        lassign [$leaf getLocation] x y
+        set old [[$leaf getMaster] getName]
+        set smallest [lsearch -exact $masters $old]
+        if {$smallest < 0} continue
+        set new [tree_master $masters $smallest $x $y $group $dbu]
+        if {$new ne $old} {
+            set kept [$leaf isDoNotTouch]
+            $leaf setDoNotTouch 0
+            $leaf swapMaster [$db findMaster $new]
+            $leaf setDoNotTouch $kept
+            incr resized
+        }
+    }
+    return $resized
 }
