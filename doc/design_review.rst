@@ -198,3 +198,23 @@ The architecture plan was reviewed before any design work, against the requireme
      - low
      - Not changed. The views check passes within its 10 ps bar without the change, at 9.9 ps on ``apb_paddr[3]`` in ``base`` (run records r10 and r11), so the next layout change can push it over.
      - ``make check-views`` of runs r10 and r11
+   * - DR-33
+     - The flow's clock report took the SRAMs' clock pins for registers, because the router's timer does not mark the SRAMs as macros, so its spread ran from an SRAM's led clock pin (0.673 ns for ``base`` in run r10, where sign-off read 0.610 ns).
+     - low
+     - The report asks the database which cells are macros, and now equals sign-off's ``clock_skew_ns`` of runs r10 and r11 within 1 ps. It also counts each tree's single-load buffers.
+     - run record r12, The flow's clock report
+   * - DR-34
+     - A balancing step after the tree builder reached 0.26 to 0.34 ns at the tree stage, but routing moved registers by 0.085 ns (standard deviation) and gated branches by up to 0.30 ns against the placed wires' estimate, so the routed spread stayed at 0.43 to 0.57 ns in four of five trials. Balancing again by size on the extracted wires reached 0.299 ns in ``final`` once, and then the ECO's rerouting left a hold miss of 13 ps at the fast corner.
+     - high
+     - Not closed. The step, a second ECO round on the first round's own extraction, and a check that a larger buffer fits where it stands are in the flow behind settings that are off, because no trial met the skew target together with the other targets. The skew stands in ``signoff/pending``.
+     - run record r12, trials a to f
+   * - DR-35
+     - The reset and scan-enable trees are split by count alone above their two lowest levels, so the core reset's level-3 buffer in ``final`` drives eight buffers over 1,000 by 1,200 um on 4.3 mm of wire, whose delay swung from 0.70 ns (run r11) to 1.19 ns in another routing; twice the wire width made it 1.46 ns. After the clock tree moves loads to a leaf, the leaf keeps the size chosen for its first loads, and one ``sg13g2_buf_2`` drove 0.15 pF (scan enable 3.06 ns from its root).
+     - medium
+     - Not changed in the release layouts, which meet the 3.0 ns target (2.70 and 2.42 ns in ``final``). A 600 um limit on the upper groups and sizing leaves again after the move kept both trees within 2.9 ns in both revisions in trial d; they are in the flow behind settings that are off, since they change the placement and no layout with them has been signed off.
+     - run record r12, trials a to d
+   * - DR-36
+     - A clock gate, which has only a weak output, drives its first buffer over up to 400 um of wire, with an output slew of up to 0.49 ns at the slow corner, and its branch's arrival then depends on that wire more than on the tree.
+     - medium
+     - Not closed. Moving that buffer beside its gate (trial f) did not narrow the routed spread and left ``final`` short of setup and hold, so the setting is off.
+     - run record r12, trial f

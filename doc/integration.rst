@@ -127,7 +127,7 @@ To balance the chip's tree against the block, drive each clock pin so that your 
      - slow
      - 2.162
      - 0.243
-     - 0.673
+     - 0.610
    * - ``base``
      - ``core_clk``
      - typ
@@ -139,7 +139,7 @@ To balance the chip's tree against the block, drive each clock pin so that your 
      - fast
      - 0.925
      - 0.115
-     - 0.275
+     - 0.266
    * - ``base``
      - ``apb_clk``
      - slow
@@ -163,7 +163,7 @@ To balance the chip's tree against the block, drive each clock pin so that your 
      - slow
      - 2.090
      - 0.106
-     - 0.720
+     - 0.409
    * - ``final``
      - ``core_clk``
      - typ
@@ -175,7 +175,7 @@ To balance the chip's tree against the block, drive each clock pin so that your 
      - fast
      - 0.905
      - 0.077
-     - 0.292
+     - 0.198
    * - ``final``
      - ``apb_clk``
      - slow
@@ -195,7 +195,7 @@ To balance the chip's tree against the block, drive each clock pin so that your 
      - 0.019
      - 0.025
 
-Mean latency and the port registers' distance from it are sign-off's, from run records r10 (``base``) and r11 (``final``). The mean is the clock's mean arrival inside the block, and the port registers' figure is the largest distance from it among the 755 registers of ``core_clk`` and the 80 of ``apb_clk`` that the data ports reach without another register between. The spread, from the earliest to the latest register, is the flow's own, from its final report on the same layouts and the same extraction as sign-off's, whose mean latency it matches within 1 ps. It covers every register of the clock (11,285 of ``core_clk`` in ``base``, 11,682 in ``final``, and 88 of ``apb_clk``) and leaves out the clock gates and the SRAMs, whose clock pins lead their capture registers by up to 0.23 ns in ``base`` and 0.51 ns in ``final`` at the slow corner. The flow times no typ corner. The two revisions differ by up to 72 ps in mean latency, so balance the chip to the revision that it holds. Sign-off's ``clock_skew_ns`` is 0.610 ns in ``base`` and 0.408 ns in ``final``, above the 0.30 ns that release 1.1 aimed at.
+Mean latency and the port registers' distance from it are sign-off's, from run records r10 (``base``) and r11 (``final``). The mean is the clock's mean arrival inside the block, and the port registers' figure is the largest distance from it among the 755 registers of ``core_clk`` and the 80 of ``apb_clk`` that the data ports reach without another register between. The spread, from the earliest to the latest register, is the flow's own, from its final report on the same layouts and the same extraction as sign-off's, whose mean latency it matches within 1 ps. It covers every register of the clock (11,268 of ``core_clk`` in ``base``, 11,665 in ``final``, and 88 of ``apb_clk``) and leaves out the clock gates and the SRAMs, whose clock pins lead their capture registers by up to 0.23 ns in ``base`` and 0.51 ns in ``final`` at the slow corner. The flow times no typ corner. The two revisions differ by up to 72 ps in mean latency, so balance the chip to the revision that it holds. Sign-off's ``clock_skew_ns`` is 0.610 ns in ``base`` and 0.408 ns in ``final``, above the 0.30 ns that release 1.1 aimed at. The spreads of ``core_clk`` are those of the flow's clock report as run record r12 corrected it, on the layouts of runs r10 and r11; until then it counted the SRAMs' 17 clock pins among the registers and gave 0.673 and 0.720 ns at the slow corner and 0.275 and 0.292 ns at the fast one.
 
 Give ``pad_sof`` for every bunch crossing, also while links are down, because every frame advances the block's local BCID, and a gap in the frames costs a few crossings until it realigns. A candidate leaves exactly 32 ``clk`` cycles after the crossing's last pad word in both revisions.
 

@@ -515,9 +515,13 @@ Each channel's branch takes its four SRAMs' clock pins and their capture registe
 
 The tree builder is given a skew limit of 0.3 ns and no skew on purpose and no useful skew, so that it balances the tree instead of spending skew on paths. It balances the registers behind a clock gate against the rest only coarsely. After the tree is built, every clock gate whose registers arrive more than 0.15 ns after the mean of all registers is moved onto a net higher in the tree, the one whose arrival brings its registers nearest the mean and that still has room under the fanout limit. The tree is built without copies of the clock gates, because with them the builder kept to one family of buffers and the tree came out 0.4 ns longer.
 
+The flow holds a balancing step for ``core_clk`` after the tree builder, which is off in this release. It times the registers at the slow corner on the placed wires and takes a window of 0.26 ns around their median arrival. For each register outside it, every buffer or clock gate above it whose registers all lie at least 30 ps clear of the window's other end is a candidate. A late buffer with a single load is taken out, a late buffer or gate is hung on the net that feeds its driver where that net has room under the fanout limit, or a late buffer goes one size up; an early buffer goes one size down, as long as the clock slew at its loads stays within 0.20 ns at the slow corner. Each change is timed at once and kept only where the registers below it come nearer the window and none of them leaves the span of all registers. After up to six such passes, every other single-load buffer is taken out in turn and put back where its removal widens the registers' excess outside the window or their spread. The SRAMs' lead buffers are not touched. The ECO stage can balance once more by size alone on the extracted wires, a larger buffer only where it fits before the next cell in its row. The ECO stage runs in two rounds, the second on the first round's own extraction, so that it repairs what the first round's rerouting moved; on the layouts of runs r10 and r11 the second round finds nothing to repair.
+
+The step reached 0.26 to 0.34 ns at the tree stage in five trials, but routing moved the registers by 0.085 ns (standard deviation) against the placed wires' estimate, so the routed spread stayed at 0.43 to 0.57 ns but once, where the ECO's balancing reached 0.299 ns in ``final`` and its rerouting left a hold miss (run record r12). It is therefore off (``clock_balance_passes`` and ``clock_balance_eco`` in the flow's settings), and the release layouts are built without it.
+
 The targets at the slow corner are a skew of at most 0.30 ns between registers (sign-off's ``clock_skew_ns``, beside the flow's spread from the earliest to the latest register), a mean latency no longer than the 2.14 ns of release 1.0, no buffer with a single load inside the tree apart from the band map's SRAM buffer, which is planned, and clock power no higher than release 1.0's on the workload. ``apb_clk`` has a small tree of its own for its 88 registers.
 
-The routed layouts of runs r10 (``base``) and r11 (``final``) give, at the slow corner, from the flow's final report on OpenROAD's extraction and from sign-off:
+The routed layouts of runs r10 (``base``) and r11 (``final``) give, at the slow corner, from the flow's final report on OpenROAD's extraction and from sign-off. The spread and the single-load buffers are from the flow's clock report as run record r12 corrected it, on the same layouts: before, it counted the SRAMs' clock pins among the registers (design review, DR-33).
 
 .. list-table::
    :header-rows: 1
@@ -532,8 +536,8 @@ The routed layouts of runs r10 (``base``) and r11 (``final``) give, at the slow 
      - 2.089
    * - ``core_clk`` spread over the registers, flow (ns)
      - at most 0.30
-     - 0.673 (1.939 to 2.611)
-     - 0.720 (1.650 to 2.370)
+     - 0.610 (2.001 to 2.611)
+     - 0.409 (1.961 to 2.370)
    * - sign-off's ``clock_skew_ns``
      - at most 0.30
      - 0.610
@@ -546,12 +550,12 @@ The routed layouts of runs r10 (``base``) and r11 (``final``) give, at the slow 
      - 
      - 11
      - 7
-   * - tree buffers with a single load
+   * - tree buffers with a single load, the SRAMs' lead buffers aside
      - none
-     - 135
-     - 69
+     - 133
+     - 67
 
-The skew target, ``base``'s mean latency and the single-load buffers are not met, and they stand in ``signoff/pending``. The spread comes from the registers behind clock gates and from the tree builder's leaves in the channels, which it balances against the rest only coarsely.
+The skew target, ``base``'s mean latency and the single-load buffers are not met, and they stand in ``signoff/pending``. The spread comes from the registers behind clock gates and from the tree builder's leaves in the channels, which it balances against the rest only coarsely, and a balance struck before routing does not survive it (run record r12).
 
 Reset and scan-enable trees
 ---------------------------
@@ -565,6 +569,8 @@ The core reset after its synchronizer and the ``test_mode`` bypass, the APB doma
 Every tree buffer and net is marked do-not-touch, so repair neither resizes nor rebuffers them. The buffers the placer's own repair had hung on these nets are taken out first, and so are the placer's other repair buffers, which repair after placement puts back where timing needs them. Cells that global placement left inside a centroid region, tree buffers among them, join that region, because legalization pushes every other cell out of it and had moved candidate output registers and tree buffers by up to 450 um.
 
 The clock tree builder moves clock gates towards their registers, by up to 890 um. After the clock tree is built, every load of the scan-enable tree or the core reset tree that lies more than 200 um from its leaf buffer is moved to the nearest leaf of the same tree with fewer than eight loads.
+
+Two further steps are in the flow and off in this release, because they change the placement and no layout with them has been signed off: a limit on the span of groups above the two lowest levels (``tree_upper_span``), and sizing each leaf again by rule 2 after loads move to it (``tree_leaf_resize``). Above the lowest levels the core reset's level-3 buffer in ``final`` drives eight buffers over 1,000 by 1,200 um on 4.3 mm of wire, which took 0.70 ns in run r11 and between 1.19 and 1.46 ns in other routings of run record r12; with a limit of 600 um and the leaves sized again, both trees stayed within 2.9 ns in both revisions in that record's trial d.
 
 Tree buffers are named ``rst_tree_NAME_LEVEL_INDEX`` and ``se_tree_LEVEL_INDEX``. The core reset has 10,309 loads in ``base`` and takes six levels. ``scan_en`` reaches about 11,500 scan and gate enables, also in six levels.
 

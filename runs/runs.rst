@@ -115,3 +115,12 @@ Each row is a run that decided something. Its record is the file named in the fi
      - 183 tracks on 121 gcell edges
      - 0
      - 1,305,192 (cells)
+   * - r12_clock_balance_trials
+     - 75810d7 (5b2e766 for sign-off)
+     - sign-off 1.6d on the layouts of r10 and r11 (both SIGNOFF PASS); five flows of both revisions to the final layout with clock balancing, no sign-off
+     - -0.025 to +0.740 (flow, trials)
+     - 0.0, trial f not read
+     - -0.026 to +0.055 (flow, fast, trials)
+     - 25 to 542 tracks (trials)
+     - not run
+     - 1,256,648 to 1,326,920 (cells, trials a, d and f)
