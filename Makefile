@@ -127,9 +127,9 @@ $(BUILD)/final/key: $(BUILD)/route/ananas_trg.odb FORCE
 		flow/lib/trees.tcl scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)" "timing=$(OPENROAD_VERSION)"
 
 $(BUILD)/final/ananas_trg.odb: $(BUILD)/final/key
-	ECO_INPUT=route ECO_OUTPUT=eco ECO_BALANCE=1 $(call pnr_run,flow/eco.tcl) 2>&1 | tee $(BUILD)/final/eco.log
+	ECO_INPUT=route ECO_OUTPUT=eco ECO_ROUND=1 $(call pnr_run,flow/eco.tcl) 2>&1 | tee $(BUILD)/final/eco.log
 	$(call extract_run,$(BUILD)/eco/ananas_trg.def,$(BUILD)/eco/parasitics)
-	ECO_INPUT=eco ECO_OUTPUT=final ECO_BALANCE=0 $(call pnr_run,flow/eco.tcl) 2>&1 | tee $(BUILD)/final/eco2.log
+	ECO_INPUT=eco ECO_OUTPUT=final ECO_ROUND=2 $(call pnr_run,flow/eco.tcl) 2>&1 | tee $(BUILD)/final/eco2.log
 	$(call extract_run,$(BUILD)/final/ananas_trg.def,$(BUILD)/final/parasitics)
 	$(call pnr_run,flow/final_report.tcl) 2>&1 | tee $(BUILD)/final/report.log
 

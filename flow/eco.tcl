@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 # finds nothing to repair.
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
-set eco_balance $::env(ECO_BALANCE)
+set eco_round $::env(ECO_ROUND)
 open_stage $eco_input
 set block [ord::get_db_block]
 
@@ -76,9 +76,16 @@ set times [lsort -real [dict values [register_clock_arrivals core_clk slow]]]
 set spread [expr {[lindex $times end] - [lindex $times 0]}]
 puts [format "eco: core_clk registers %.3f to %.3f ns at the slow corner, spread %.3f ns" [lindex $times 0] [lindex $times end] $spread]
 
-set balance [expr {$eco_balance && $clock_balance_eco > 0 && $spread > $clock_balance_width}]
+set balance [expr {$eco_round == 1 && $clock_balance_eco > 0 && $spread > $clock_balance_width}]
 
-if {$setup >= 0 && $hold >= 0 && $limits == 0 && $bare == 0 && [llength $long_leaves] == 0 && !$balance} {
+# Recover area and power in the first round: cells on paths with more setup slack than the margin get
+# smaller, the port paths aside, which the block's timing views describe. On the layouts of runs r10 and
+# r11 this took 3,785 and 4,277 um2 of cells off with 0.30 ns of setup slack kept at the slow corner, which
+# brings final under the specification's 54% utilization (run record r13).
+set area_recovery_margin 0.3
+set recover [expr {$eco_round == 1 && $area_recovery_margin > 0}]
+
+if {$setup >= 0 && $hold >= 0 && $limits == 0 && $bare == 0 && [llength $long_leaves] == 0 && !$balance && !$recover} {
     puts "eco: nothing to repair, the routed layout is final"
 } else {
     set before [net_signatures]
@@ -90,6 +97,12 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0 && $bare == 0 && [llength $long_le
         set history [balance_clock_tree core_clk slow $tree_masters_by_size $clock_balance_width $clock_balance_margin \
             $clock_balance_eco $clock_balance_max_slew $clock_balance_keep $fanout_limit 0]
         puts "eco: core_clk balanced by size, registers from earliest to latest by pass: $history"
+    }
+    if {$recover} {
+        set held [hold_port_paths]
+        repair_timing -recover_power 100 -setup_margin $area_recovery_margin
+        foreach inst $held { $inst setDoNotTouch 0 }
+        puts "eco: area recovered with [llength $held] cells of the port paths held"
     }
     buffer_bare_ports $port_buffer $port_buffer_inset * {}
     repair_design
@@ -109,6 +122,9 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0 && $bare == 0 && [llength $long_le
     }
     puts "eco: $touched nets rerouted"
     global_route -end_incremental
+
+    # Protect the gates of the rerouted nets, as the routing stage does
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
     filler_placement $fill_cells
     global_connect
     detailed_route -output_drc $report_dir/eco.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5

@@ -71,3 +71,22 @@ proc buffer_bare_ports {master inset buses bits} {
     }
     return $count
 }
+
+# Mark the cells between the data ports and their first registers do-not-touch, clocks, resets and the
+# test controls aside, and return those that were not marked before, for the caller to release
+proc hold_port_paths {} {
+    set block [ord::get_db_block]
+    set inputs {}
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_name $port] ni {clk apb_clk rst_n apb_rst_n scan_en test_mode}} { lappend inputs $port }
+    }
+    set cells [concat [get_fanout -from $inputs -only_cells] [get_fanin -to [get_ports -filter "direction == output"] -only_cells]]
+    set held {}
+    foreach cell $cells {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+    return $held
+}
