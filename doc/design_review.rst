@@ -2,7 +2,7 @@
 Ananas-TRG design review
 ==========================
 
-The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. A second review of the plan, after the base revision was signed off, added DR-9 to DR-11, each of which was then run on the design as it stood. The floorplan change that widened the channels (run record r07) was reviewed the same way against the requirements and the new floorplan section, on the placed and globally routed layout of that change, and added DR-12 to DR-21. A reading of the release 1.0 layouts added R-6 to R-10, which release 1.1 answers, and the review of its planned trees and spare cells added DR-22 to DR-29. DR-30 to DR-32 were found while the views and sign-off of release 1.1 were checked. Each finding below is a case that failed, with the fix that was made and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
+The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. A second review of the plan, after the base revision was signed off, added DR-9 to DR-11, each of which was then run on the design as it stood. The floorplan change that widened the channels (run record r07) was reviewed the same way against the requirements and the new floorplan section, on the placed and globally routed layout of that change, and added DR-12 to DR-21. A reading of the release 1.0 layouts added R-6 to R-10, which release 1.1 answers, and the review of its planned trees and spare cells added DR-22 to DR-29. DR-30 to DR-32 were found while the views and sign-off of release 1.1 were checked, and DR-33 to DR-37 in the clock balancing trials and the area recovery after it (run records r12 and r13). Each finding below is a case that failed, with the fix that was made and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +218,8 @@ The architecture plan was reviewed before any design work, against the requireme
      - medium
      - Not closed. Moving that buffer beside its gate (trial f) did not narrow the routed spread and left ``final`` short of setup and hold, so the setting is off.
      - run record r12, trial f
+   * - DR-37
+     - R-9's fixes left ``final``'s routed utilization at 54.03%, 1,511 um2 of cells over the specification's 54%, with +0.741 ns of setup slack at sign-off. Power recovery after placement had changed no cell.
+     - high
+     - The ECO stage's first round makes cells smaller on paths with more than 0.30 ns of setup slack on the extracted wires, with the port paths held so that the timing views keep their cells, and gives the rerouted nets antenna repair. It took 4,284 um2 off ``final`` and 4,036 um2 off ``base``.
+     - ``make cell-classes`` and sign-off ``utilisation_pct`` of run r13

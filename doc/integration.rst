@@ -98,11 +98,11 @@ The specification allows a drop of 3% of the 1.2 V supply on each rail, from the
    * - ``base``
      - 0.171% (2.05 mV on VDD)
      - 2.83% (33.9 mV)
-     - run record r10
+     - run record r13
    * - ``final``
-     - 0.217% (2.60 mV on VSS)
+     - 0.216% (2.60 mV on VSS)
      - 2.78% (33.4 mV)
-     - run record r11
+     - run record r13
 
 Both revisions take the same rails, so keep the chip's own drop down to the feed points within 2.78% (33.4 mV). In both revisions the worst points are clock buffers at the south channel's west mouth (x = 718 to 768 um, y = 828 to 1,006 um), where the block leaves out its via stacks from the straps down to the cell rails and feeds that area from the stacks on either side.
 
@@ -125,21 +125,21 @@ To balance the chip's tree against the block, drive each clock pin so that your 
    * - ``base``
      - ``core_clk``
      - slow
-     - 2.162
-     - 0.243
-     - 0.610
+     - 2.176
+     - 0.261
+     - 0.614
    * - ``base``
      - ``core_clk``
      - typ
-     - 1.375
-     - 0.160
+     - 1.387
+     - 0.173
      - not measured
    * - ``base``
      - ``core_clk``
      - fast
-     - 0.925
-     - 0.115
-     - 0.266
+     - 0.935
+     - 0.125
+     - 0.277
    * - ``base``
      - ``apb_clk``
      - slow
@@ -161,21 +161,21 @@ To balance the chip's tree against the block, drive each clock pin so that your 
    * - ``final``
      - ``core_clk``
      - slow
-     - 2.090
-     - 0.106
-     - 0.409
+     - 2.086
+     - 0.107
+     - 0.405
    * - ``final``
      - ``core_clk``
      - typ
-     - 1.334
-     - 0.094
+     - 1.332
+     - 0.095
      - not measured
    * - ``final``
      - ``core_clk``
      - fast
-     - 0.905
-     - 0.077
-     - 0.198
+     - 0.904
+     - 0.078
+     - 0.193
    * - ``final``
      - ``apb_clk``
      - slow
@@ -195,7 +195,7 @@ To balance the chip's tree against the block, drive each clock pin so that your 
      - 0.019
      - 0.025
 
-Mean latency and the port registers' distance from it are sign-off's, from run records r10 (``base``) and r11 (``final``). The mean is the clock's mean arrival inside the block, and the port registers' figure is the largest distance from it among the 755 registers of ``core_clk`` and the 80 of ``apb_clk`` that the data ports reach without another register between. The spread, from the earliest to the latest register, is the flow's own, from its final report on the same layouts and the same extraction as sign-off's, whose mean latency it matches within 1 ps. It covers every register of the clock (11,268 of ``core_clk`` in ``base``, 11,665 in ``final``, and 88 of ``apb_clk``) and leaves out the clock gates and the SRAMs, whose clock pins lead their capture registers by up to 0.23 ns in ``base`` and 0.51 ns in ``final`` at the slow corner. The flow times no typ corner. The two revisions differ by up to 72 ps in mean latency, so balance the chip to the revision that it holds. Sign-off's ``clock_skew_ns`` is 0.610 ns in ``base`` and 0.408 ns in ``final``, above the 0.30 ns that release 1.1 aimed at. The spreads of ``core_clk`` are those of the flow's clock report as run record r12 corrected it, on the layouts of runs r10 and r11; until then it counted the SRAMs' 17 clock pins among the registers and gave 0.673 and 0.720 ns at the slow corner and 0.275 and 0.292 ns at the fast one.
+Mean latency and the port registers' distance from it are sign-off's, from run record r13. The mean is the clock's mean arrival inside the block, and the port registers' figure is the largest distance from it among the 755 registers of ``core_clk`` and the 80 of ``apb_clk`` that the data ports reach without another register between. The spread, from the earliest to the latest register, is the flow's own, from its final report on the same layouts and the same extraction as sign-off's, whose mean latency it matches within 1 ps. It covers every register of the clock (11,268 of ``core_clk`` in ``base``, 11,665 in ``final``, and 88 of ``apb_clk``) and leaves out the clock gates and the SRAMs, whose clock pins lead their capture registers by up to 0.22 ns in ``base`` and 0.51 ns in ``final`` at the slow corner. The flow times no typ corner. The two revisions differ by up to 90 ps in mean latency, so balance the chip to the revision that it holds. Sign-off's ``clock_skew_ns`` is 0.614 ns in ``base`` and 0.405 ns in ``final``, above the 0.30 ns that release 1.1 aimed at. The spreads are those of the flow's clock report as run record r12 corrected it; until then it counted the SRAMs' 17 clock pins among the registers, and gave 0.673 and 0.720 ns at the slow corner on the layouts of runs r10 and r11.
 
 Give ``pad_sof`` for every bunch crossing, also while links are down, because every frame advances the block's local BCID, and a gap in the frames costs a few crossings until it realigns. A candidate leaves exactly 32 ``clk`` cycles after the crossing's last pad word in both revisions.
 
@@ -224,7 +224,7 @@ The SRAM contents are kept by every reset, and the band map is never cleared, so
 
 In test mode, with ``test_mode`` high, both resets bypass their synchronizers and act directly on every register of their domain, also while the clock is stopped (the specification, Resets in test mode).
 
-Inside the block the core reset, the APB domain's resets, the configuration copies' resets and ``scan_en`` each reach their registers through a buffer tree of their own, which the flow plans from the registers' places (the specification, Reset and scan-enable trees). At the slow corner the core reset reaches every register within 2.08 ns of its tree's first buffer in ``base`` and 2.70 ns in ``final``, ``scan_en`` within 2.32 and 2.42 ns, and the worst recovery slack is 5.01 and 4.19 ns (run records r10 and r11). In test mode a reset that you assert at ``rst_n`` reaches the registers through the same tree.
+Inside the block the core reset, the APB domain's resets, the configuration copies' resets and ``scan_en`` each reach their registers through a buffer tree of their own, which the flow plans from the registers' places (the specification, Reset and scan-enable trees). At the slow corner the core reset reaches every register within 2.12 ns of its tree's first buffer in ``base`` and 2.72 ns in ``final``, ``scan_en`` within 2.28 and 2.44 ns, and the worst recovery slack is 3.93 and 3.60 ns, in ``shift`` (run record r13). In test mode a reset that you assert at ``rst_n`` reaches the registers through the same tree.
 
 Scan
 ====
@@ -301,13 +301,13 @@ The two revisions differ only inside the block and in what the chip's software s
      - 49,717
      - 52,588
    * - Placed cells, without fill
-     - 62,578
-     - 65,872
+     - 62,586
+     - 65,886
    * - Power on the ``workload`` run
      - 44.7 mW, of which 11.3 mW in the clock tree
      - 45.9 mW, of which 11.4 mW in the clock tree
 
-The cell counts and power come from run records r10 (``base``) and r11 (``final``). Both counts include 912 spare cells and their ties (the specification, Spare cells). Outline, pins, supply straps and the latency of 32 cycles are the same in both revisions.
+The cell counts and power come from run record r13. Both counts include 912 spare cells and their ties (the specification, Spare cells). Outline, pins, supply straps and the latency of 32 cycles are the same in both revisions.
 
 Checks left out
 ===============

@@ -400,7 +400,7 @@ The outline is derived from the first placement of the full RTL (``base``), wher
    * - Core margin
      - 10.08 east and west, 11.34 north and south
 
-The ``final`` revision adds about 2,700 cells in the same outline, about 51% at placement against its limit of 54%.
+The ``final`` revision adds about 2,700 cells in the same outline, about 51% at placement against its limit of 54%. Cells grow by about 7% from placement to the routed layout, through the clock tree, hold repair and the routing stage's repair. The ECO stage's first round then makes cells smaller on paths with more than 0.30 ns of setup slack on the extracted wires, the paths from and to the data ports aside, whose cells the timing views describe; in ``final`` this takes the routed utilization from 54.03% (run r11) to 53.94% (run r13).
 
 Macros
 ------
@@ -515,7 +515,7 @@ Each channel's branch takes its four SRAMs' clock pins and their capture registe
 
 The tree builder is given a skew limit of 0.3 ns and no skew on purpose and no useful skew, so that it balances the tree instead of spending skew on paths. It balances the registers behind a clock gate against the rest only coarsely. After the tree is built, every clock gate whose registers arrive more than 0.15 ns after the mean of all registers is moved onto a net higher in the tree, the one whose arrival brings its registers nearest the mean and that still has room under the fanout limit. The tree is built without copies of the clock gates, because with them the builder kept to one family of buffers and the tree came out 0.4 ns longer.
 
-The flow holds a balancing step for ``core_clk`` after the tree builder, which is off in this release. It times the registers at the slow corner on the placed wires and takes a window of 0.26 ns around their median arrival. For each register outside it, every buffer or clock gate above it whose registers all lie at least 30 ps clear of the window's other end is a candidate. A late buffer with a single load is taken out, a late buffer or gate is hung on the net that feeds its driver where that net has room under the fanout limit, or a late buffer goes one size up; an early buffer goes one size down, as long as the clock slew at its loads stays within 0.20 ns at the slow corner. Each change is timed at once and kept only where the registers below it come nearer the window and none of them leaves the span of all registers. After up to six such passes, every other single-load buffer is taken out in turn and put back where its removal widens the registers' excess outside the window or their spread. The SRAMs' lead buffers are not touched. The ECO stage can balance once more by size alone on the extracted wires, a larger buffer only where it fits before the next cell in its row. The ECO stage runs in two rounds, the second on the first round's own extraction, so that it repairs what the first round's rerouting moved; on the layouts of runs r10 and r11 the second round finds nothing to repair.
+The flow holds a balancing step for ``core_clk`` after the tree builder, which is off in this release. It times the registers at the slow corner on the placed wires and takes a window of 0.26 ns around their median arrival. For each register outside it, every buffer or clock gate above it whose registers all lie at least 30 ps clear of the window's other end is a candidate. A late buffer with a single load is taken out, a late buffer or gate is hung on the net that feeds its driver where that net has room under the fanout limit, or a late buffer goes one size up; an early buffer goes one size down, as long as the clock slew at its loads stays within 0.20 ns at the slow corner. Each change is timed at once and kept only where the registers below it come nearer the window and none of them leaves the span of all registers. After up to six such passes, every other single-load buffer is taken out in turn and put back where its removal widens the registers' excess outside the window or their spread. The SRAMs' lead buffers are not touched. The ECO stage can balance once more by size alone on the extracted wires, a larger buffer only where it fits before the next cell in its row. The ECO stage runs in two rounds, the second on the first round's own extraction, so that it repairs what the first round's rerouting moved; in run r13 the second round found nothing to repair.
 
 The step reached 0.26 to 0.34 ns at the tree stage in five trials, but routing moved the registers by 0.085 ns (standard deviation) against the placed wires' estimate, so the routed spread stayed at 0.43 to 0.57 ns but once, where the ECO's balancing reached 0.299 ns in ``final`` and its rerouting left a hold miss (run record r12). It is therefore off (``clock_balance_passes`` and ``clock_balance_eco`` in the flow's settings), and the release layouts are built without it.
 

@@ -2,7 +2,7 @@
 Run table
 =========
 
-Each row is a run that decided something. Its record is the file named in the first column. ``signoff.csv`` holds sign-off's figures as ``signoff run ... --record`` wrote them, last in runs r08 and r09, with the power and excepted endpoints of ``final`` renewed in run r11. Timing is at the slow corner with OCV and uncertainty unless the record says otherwise.
+Each row is a run that decided something. Its record is the file named in the first column. ``signoff.csv`` holds sign-off's figures as ``signoff run ... --record`` wrote them, last in run r13 for both revisions. Timing is at the slow corner with OCV and uncertainty unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +124,12 @@ Each row is a run that decided something. Its record is the file named in the fi
      - 25 to 542 tracks (trials)
      - not run
      - 1,256,648 to 1,326,920 (cells, trials a, d and f)
+   * - r13_area_recovery
+     - 101e638
+     - GDS, whole sign-off of both revisions from a clean clone: base and final SIGNOFF PASS, figures recorded
+     - +0.217 base, +0.484 final (func)
+     - 0.0
+     - +0.031 base, +0.071 final (fast)
+     - 37 and 183 tracks (routing stage of r10 and r11)
+     - 0
+     - 1,247,278 base, 1,300,908 final (cells)

@@ -1,31 +1,31 @@
 name,figure,value
 ananas_trg-base,bench_cycles_per_candidate,3
 ananas_trg-base,bench_latency_cycles,32
-ananas_trg-base,cell_area_um2,1.25339e+06
+ananas_trg-base,cell_area_um2,1.24728e+06
 ananas_trg-base,core_area_um2,4.81864e+06
 ananas_trg-base,die_area_um2,4.91706e+06
 ananas_trg-base,excepted_endpoints,21576
 ananas_trg-base,exceptions,18
-ananas_trg-base,hold_slack_ns,0.088728
+ananas_trg-base,hold_slack_ns,0.031151
 ananas_trg-base,max_delays_ns,53.316
 ananas_trg-base,period_ns,8.316
-ananas_trg-base,power_mw,44.9667
-ananas_trg-base,setup_slack_ns,0.393632
+ananas_trg-base,power_mw,44.6729
+ananas_trg-base,setup_slack_ns,0.216682
 ananas_trg-base,synth_cells,49717
 ananas_trg-base,timed_endpoints,67388
-ananas_trg-base,wire_length_um,4.84645e+06
+ananas_trg-base,wire_length_um,4.82706e+06
 ananas_trg-final,bench_cycles_per_candidate,3
 ananas_trg-final,bench_latency_cycles,32
-ananas_trg-final,cell_area_um2,1.31451e+06
+ananas_trg-final,cell_area_um2,1.30091e+06
 ananas_trg-final,core_area_um2,4.81864e+06
 ananas_trg-final,die_area_um2,4.91706e+06
 ananas_trg-final,excepted_endpoints,22372
 ananas_trg-final,exceptions,18
-ananas_trg-final,hold_slack_ns,0.069937
+ananas_trg-final,hold_slack_ns,0.071271
 ananas_trg-final,max_delays_ns,53.316
 ananas_trg-final,period_ns,8.316
-ananas_trg-final,power_mw,45.9243
-ananas_trg-final,setup_slack_ns,0.679341
+ananas_trg-final,power_mw,45.9011
+ananas_trg-final,setup_slack_ns,0.484425
 ananas_trg-final,synth_cells,52588
-ananas_trg-final,timed_endpoints,69786
-ananas_trg-final,wire_length_um,5.1572e+06
+ananas_trg-final,timed_endpoints,69787
+ananas_trg-final,wire_length_um,5.08547e+06
