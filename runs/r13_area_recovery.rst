@@ -5,7 +5,7 @@ r13: area recovery in the ECO stage, both revisions
 What was run
 ============
 
-From a clean clone of commit 101e638, ``make signoff SIGNOFF_ARGS=--record`` built ``base`` and then ``final`` from the RTL, and signed them off side by side, ``final`` against the routed ``base`` layout. Both gave SIGNOFF PASS: ``base`` with 29 checks passed, ``final`` with 30, the lock check included. The ``record`` check had nothing to judge, since the run wrote its figures into ``runs/signoff.csv`` instead; the renewed file is committed with this record, and the next whole sign-off of these layouts is the first to compare against it. The project's own scripts ran after sign-off in the same ``make`` call, and all passed for both revisions: the floorplan check at placement, the routed layout's constraints and crossings in both modes, the views check (36 items each, no model figure more than 10 ps from flat timing), the strict antenna check (worst metal ratio 196.5 in ``base`` and 199.8 in ``final``, against 200), and the scan shift and four-state reset simulations. ``make`` exited 0 after 116 minutes. The flow ran at eight threads, sign-off at seven jobs a revision.
+From a clean clone of commit 101e638, ``make signoff SIGNOFF_ARGS=--record`` built ``base`` and then ``final`` from the RTL, and signed them off side by side, ``final`` against the routed ``base`` layout. Both gave SIGNOFF PASS: ``base`` with 29 checks passed, ``final`` with 30, the lock check included. The ``record`` check had nothing to judge, since the run wrote its figures into ``runs/signoff.csv`` instead; the renewed file is committed with this record (commit a388439). A whole sign-off of ``base`` in the same clone at that commit, without ``--record``, then gave SIGNOFF PASS with 30 checks passed, the ``record`` check's 17 items among them. ``final``'s record was not compared again. The project's own scripts ran after sign-off in the same ``make`` call, and all passed for both revisions: the floorplan check at placement, the routed layout's constraints and crossings in both modes, the views check (36 items each, no model figure more than 10 ps from flat timing), the strict antenna check (worst metal ratio 196.5 in ``base`` and 199.8 in ``final``, against 200), and the scan shift and four-state reset simulations. ``make`` exited 0 after 116 minutes. The flow ran at eight threads, sign-off at seven jobs a revision.
 
 The one change against runs r10 and r11 (commit 5b2e766) is in the ECO stage: its first round now makes cells smaller on paths with more than 0.30 ns of setup slack on sign-off's extraction of the routed layout (``repair_timing -recover_power 100 -setup_margin 0.3``), with every cell between the data ports and their first registers held, so that the block's timing views keep their cells, and the nets it reroutes get the routing stage's antenna repair. The second ECO round, on the first round's own extraction, found nothing to repair in either revision. Placement, the clock tree and the routing stage are those of runs r10 and r11: their DEF files are equal line for line.
 
@@ -128,4 +128,4 @@ In ``final`` the recovery took 2,009 um2 off the logic, 1,983 um2 off repair buf
 The sign-off record
 ===================
 
-``runs/signoff.csv`` holds this run's figures for both revisions. Against the file as it stood (figures of runs r08, r09 and r11), ``base``'s setup slack moved from +0.394 to +0.217 ns, more than the record check's 2% of the period, so a run that compared against the old file would have failed that check; cell area, hold slack, power and wire length moved less. The file was renewed by the run itself, and a whole sign-off of the release 1.1 layouts gave the same figures to the last digit twice (runs r10 and r12), so the next comparison is expected to pass; it has not been run.
+``runs/signoff.csv`` holds this run's figures for both revisions. Against the file as it stood (figures of runs r08, r09 and r11), ``base``'s setup slack moved from +0.394 to +0.217 ns, more than the record check's 2% of the period, so a run that compared against the old file would have failed that check; cell area, hold slack, power and wire length moved less. The file was renewed by the run itself; ``base``'s comparison against it passed (above), and ``final``'s was not run.
