@@ -123,7 +123,7 @@ $(BUILD)/route/ananas_trg.odb: $(BUILD)/route/key
 # ECO on the routed layout, which writes the final layout and netlist
 $(BUILD)/final/key: $(BUILD)/route/ananas_trg.odb FORCE
 	@$(call stage_key,$@,$< $(BUILD)/route/parasitics/ananas_trg.slow.spef $(BUILD)/route/parasitics/ananas_trg.fast.spef \
-		flow/eco.tcl flow/final_report.tcl flow/extract.tcl flow/lib/clock.tcl flow/lib/balance.tcl flow/lib/ports.tcl flow/lib/ties.tcl \
+		flow/eco.tcl flow/final_report.tcl flow/extract.tcl flow/lib/clock.tcl flow/lib/balance.tcl flow/lib/rebalance.tcl flow/lib/ports.tcl flow/lib/ties.tcl \
 		flow/lib/trees.tcl scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)" "timing=$(OPENROAD_VERSION)"
 
 $(BUILD)/final/ananas_trg.odb: $(BUILD)/final/key

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] lib flow.tcl]
 source $flow_dir/lib/clock.tcl
 source $flow_dir/lib/ports.tcl
 source $flow_dir/lib/balance.tcl
+source $flow_dir/lib/rebalance.tcl
 source $flow_dir/../scripts/clock_report.tcl
 set ::clock_tree_built 1
 
@@ -78,6 +79,21 @@ puts [format "eco: core_clk registers %.3f to %.3f ns at the slow corner, spread
 
 set balance [expr {$eco_round == 1 && $clock_balance_eco > 0 && $spread > $clock_balance_width}]
 
+# Balance the clock trees on the routed layout's extraction (flow/lib/rebalance.tcl), in both rounds: size
+# and move buffers for a window of this width (0 for no balancing), which starts in the first round no more
+# than the bias below the densest span of the arrivals, for a shorter mean latency. With removal on, the
+# first round takes out single-load buffers first, moving a load no farther than the reach to another net
+# and making no new connection longer than the span (um). A buffer above registers outside both ends of the
+# window is sized too unless strict. Off: in the six trials of run record r14 the routed spread came to
+# 0.258 ns in final at best, with its utilization over the specification's 54%, and to 0.407 ns in base.
+set rebalance_width 0.0
+set rebalance_bias 0.04
+set rebalance_reach 150.0
+set rebalance_span 300.0
+set rebalance_remove 0
+set rebalance_strict 0
+set rebalance [expr {$rebalance_width > 0}]
+
 # Recover area and power in the first round: cells on paths with more setup slack than the margin get
 # smaller, the port paths aside, which the block's timing views describe. On the layouts of runs r10 and
 # r11 this took 3,785 and 4,277 um2 of cells off with 0.30 ns of setup slack kept at the slow corner, which
@@ -85,7 +101,8 @@ set balance [expr {$eco_round == 1 && $clock_balance_eco > 0 && $spread > $clock
 set area_recovery_margin 0.3
 set recover [expr {$eco_round == 1 && $area_recovery_margin > 0}]
 
-if {$setup >= 0 && $hold >= 0 && $limits == 0 && $bare == 0 && [llength $long_leaves] == 0 && !$balance && !$recover} {
+if {$setup >= 0 && $hold >= 0 && $limits == 0 && $bare == 0 && [llength $long_leaves] == 0 && !$balance && !$recover
+    && !$rebalance} {
     puts "eco: nothing to repair, the routed layout is final"
 } else {
     set before [net_signatures]
@@ -104,10 +121,38 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0 && $bare == 0 && [llength $long_le
         foreach inst $held { $inst setDoNotTouch 0 }
         puts "eco: area recovered with [llength $held] cells of the port paths held"
     }
+    # Balance after the area recovery, which was taken back in final when it ran on the balanced tree,
+    # because one endpoint came to its margin (run record r14)
+    if {$rebalance} {
+        set reach [expr {round($rebalance_reach * [$block getDbUnitsPerMicron])}]
+        set span [expr {round($rebalance_span * [$block getDbUnitsPerMicron])}]
+        foreach clock {core_clk apb_clk} {
+            set times [dict values [register_clock_arrivals $clock slow]]
+            set first [tcl::mathfunc::min {*}$times]
+            set bias [expr {$eco_round == 1 ? $rebalance_bias : 0.0}]
+            set low [expr {max($first, [densest_window $times $rebalance_width] - $bias)}]
+            set high [expr {$low + $rebalance_width}]
+            if {$eco_round == 1 && $rebalance_remove} {
+                lassign [remove_single_load_buffers $clock $tree_masters_by_size $clock_balance_keep $low $high \
+                    $clock_balance_max_slew $reach $fanout_limit $span] removed kept
+                puts "eco: $clock, $removed single-load buffers taken out, $kept kept"
+            }
+            set history [size_for_window $clock $tree_masters_by_size $clock_balance_keep $rebalance_width 8 \
+                $clock_balance_max_slew $bias $rebalance_strict]
+            puts "eco: $clock sized for the window, registers from earliest to latest by pass: $history"
+        }
+    }
     buffer_bare_ports $port_buffer $port_buffer_inset * {}
     repair_design
     repair_timing -setup
-    repair_timing -hold -hold_margin $hold_margin
+
+    # In the second round, mend hold only where it fails: the repair also pads endpoints that meet hold
+    # narrowly, and after balancing it put 416 delay cells on them in final, 0.24% of the cells' area (run
+    # record r14), where run r13's second round had nothing to repair
+    set hold [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min])}]
+    if {$eco_round == 1 || $hold < 0} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
     detailed_placement
 
     # Take the wires off every net whose pins changed, and route those nets again
