@@ -2,7 +2,7 @@
 Ananas-TRG design review
 ==========================
 
-The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. A second review of the plan, after the base revision was signed off, added DR-9 to DR-11, each of which was then run on the design as it stood. The floorplan change that widened the channels (run record r07) was reviewed the same way against the requirements and the new floorplan section, on the placed and globally routed layout of that change, and added DR-12 to DR-21. A reading of the release 1.0 layouts added R-6 to R-10, which release 1.1 answers, and the review of its planned trees and spare cells added DR-22 to DR-29. DR-30 to DR-32 were found while the views and sign-off of release 1.1 were checked, and DR-33 to DR-37 in the clock balancing trials and the area recovery after it (run records r12 and r13). Each finding below is a case that failed, with the fix that was made and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
+The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. A second review of the plan, after the base revision was signed off, added DR-9 to DR-11, each of which was then run on the design as it stood. The floorplan change that widened the channels (run record r07) was reviewed the same way against the requirements and the new floorplan section, on the placed and globally routed layout of that change, and added DR-12 to DR-21. A reading of the release 1.0 layouts added R-6 to R-10, which release 1.1 answers, and the review of its planned trees and spare cells added DR-22 to DR-29. DR-30 to DR-32 were found while the views and sign-off of release 1.1 were checked, DR-33 to DR-37 in the clock balancing trials and the area recovery after it (run records r12 and r13), and DR-38 and DR-39 in the balancing trials on the routed layout (run record r14). Each finding below is a case that failed, with the fix that was made and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +223,13 @@ The architecture plan was reviewed before any design work, against the requireme
      - high
      - The ECO stage's first round makes cells smaller on paths with more than 0.30 ns of setup slack on the extracted wires, with the port paths held so that the timing views keep their cells, and gives the rerouted nets antenna repair. It took 4,284 um2 off ``final`` and 4,036 um2 off ``base``.
      - ``make cell-classes`` and sign-off ``utilisation_pct`` of run r13
+   * - DR-38
+     - Balancing the clock tree on the routed layout's extraction, with only the changed nets estimated, brought ``final`` to 0.26 to 0.31 ns in the step's own timing, but routing the changed nets again moved registers by up to 0.09 ns: a larger leaf had its driver's net rerouted over 2,046 um for 407 um of distance, and a clock gate hung on a net near the top of the tree arrived 0.3 ns early once routed. ``base``'s latest branches, behind weak clock gates with long first wires, closed neither by size nor by place (0.407 ns at best).
+     - high
+     - Not closed. The step is in the ECO stage and off; the skew, ``base``'s latency and the single-load buffers stay in ``signoff/pending`` with this as a fifth attempt.
+     - run record r14, trials a to f
+   * - DR-39
+     - With the clock tree changed in the ECO stage, the area recovery after it was taken back because one endpoint came to its 0.30 ns margin, and the second round's hold repair, which run r13 never reached, padded 454 endpoints that met hold narrowly with 416 delay cells; ``final`` came to about 54.13% utilization.
+     - medium
+     - The area recovery now runs before any clock change in the round, and the second round mends hold only where it fails. With these, trial f kept ``final`` at about 53.95% and ``base`` at about 52.89%; on run r13's layouts, where no clock changes, the ECO stage's output is unchanged.
+     - run record r14, trials d to f and the step off

@@ -519,6 +519,8 @@ The flow holds a balancing step for ``core_clk`` after the tree builder, which i
 
 The step reached 0.26 to 0.34 ns at the tree stage in five trials, but routing moved the registers by 0.085 ns (standard deviation) against the placed wires' estimate, so the routed spread stayed at 0.43 to 0.57 ns but once, where the ECO's balancing reached 0.299 ns in ``final`` and its rerouting left a hold miss (run record r12). It is therefore off (``clock_balance_passes`` and ``clock_balance_eco`` in the flow's settings), and the release layouts are built without it.
 
+The ECO stage also holds a balancing step for the routed layout, which is off in this release (``rebalance_width`` of 0 in ``flow/eco.tcl``). It times the registers on the routed layout's extraction, with only the nets that a change joins, splits or moves estimated, and takes the 0.26 ns span that holds the most registers, started up to 40 ps lower in the first round. A buffer above registers outside it gets the size, of all five, and the place, its own or the free place nearest its loads' centre or its driving clock gate, that brings those registers nearest the window, where none leaves the span of all registers and the clock slew at its loads stays within 0.20 ns; with removal on, the first round first takes out single-load buffers where the remaining buffers' sizes keep their registers in the window. Both ECO rounds balance, the second on the first round's own extraction. The area recovery runs before the balancing, and the second round mends hold only where it fails. In six trials the routed spread reached 0.258 ns in ``final`` with its utilization over 54%, and 0.407 ns at best in ``base``, because rerouting the changed nets moved registers by up to 0.09 ns against the step's own timing, and the hold paths that the moved clocks brought near their margin took up to about 1,050 more delay cells than run r13 (run record r14).
+
 The targets at the slow corner are a skew of at most 0.30 ns between registers (sign-off's ``clock_skew_ns``, beside the flow's spread from the earliest to the latest register), a mean latency no longer than the 2.14 ns of release 1.0, no buffer with a single load inside the tree apart from the band map's SRAM buffer, which is planned, and clock power no higher than release 1.0's on the workload. ``apb_clk`` has a small tree of its own for its 88 registers.
 
 The routed layouts of runs r10 (``base``) and r11 (``final``) give, at the slow corner, from the flow's final report on OpenROAD's extraction and from sign-off. The spread and the single-load buffers are from the flow's clock report as run record r12 corrected it, on the same layouts: before, it counted the SRAMs' clock pins among the registers (design review, DR-33).
@@ -555,7 +557,7 @@ The routed layouts of runs r10 (``base``) and r11 (``final``) give, at the slow 
      - 133
      - 67
 
-The skew target, ``base``'s mean latency and the single-load buffers are not met, and they stand in ``signoff/pending``. The spread comes from the registers behind clock gates and from the tree builder's leaves in the channels, which it balances against the rest only coarsely, and a balance struck before routing does not survive it (run record r12).
+The skew target, ``base``'s mean latency and the single-load buffers are not met, and they stand in ``signoff/pending``. The spread comes from the registers behind clock gates and from the tree builder's leaves in the channels, which it balances against the rest only coarsely; a balance struck before routing does not survive it (run record r12), and one struck on the routed layout moves again when the changed nets are routed (run record r14).
 
 Reset and scan-enable trees
 ---------------------------

@@ -133,3 +133,12 @@ Each row is a run that decided something. Its record is the file named in the fi
      - 37 and 183 tracks (routing stage of r10 and r11)
      - 0
      - 1,247,278 base, 1,300,908 final (cells)
+   * - r14_routed_clock_balance
+     - e588099
+     - six ECO stages of both revisions from run r13's routing stage with clock balancing on the routed layout (trials a to f), no sign-off; the committed code, with the step off, rebuilt run r13's final layouts
+     - +0.040 to +0.688 (flow, trials)
+     - 0.0
+     - -0.014 to +0.055 (flow, fast, trials)
+     - 37 and 183 tracks (routing stage of r13, unchanged)
+     - not run
+     - +501 to +9,745 over r13 (standard cells, trials d to f)
