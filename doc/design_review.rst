@@ -224,7 +224,7 @@ The architecture plan was reviewed before any design work, against the requireme
      - The ECO stage's first round makes cells smaller on paths with more than 0.30 ns of setup slack on the extracted wires, with the port paths held so that the timing views keep their cells, and gives the rerouted nets antenna repair. It took 4,284 um2 off ``final`` and 4,036 um2 off ``base``.
      - ``make cell-classes`` and sign-off ``utilisation_pct`` of run r13
    * - DR-38
-     - Balancing the clock tree on the routed layout's extraction, with only the changed nets estimated, brought ``final`` to 0.26 to 0.31 ns in the step's own timing, but routing the changed nets again moved registers by up to 0.09 ns: a larger leaf had its driver's net rerouted over 2,046 um for 407 um of distance, and a clock gate hung on a net near the top of the tree arrived 0.3 ns early once routed. ``base``'s latest branches, behind weak clock gates with long first wires, closed neither by size nor by place (0.407 ns at best).
+     - Balancing the clock tree on the routed layout's extraction, with only the changed nets estimated, brought ``final`` to 0.29 to 0.31 ns in the step's own timing, but routing the changed nets again moved registers by up to 0.09 ns: a larger leaf had its driver's net rerouted over 2,046 um for 407 um of distance, and a clock gate hung on a net near the top of the tree arrived 0.3 ns early once routed. ``base``'s latest branches, behind weak clock gates with long first wires, closed neither by size nor by place (0.407 ns at best).
      - high
      - Not closed. The step is in the ECO stage and off; the skew, ``base``'s latency and the single-load buffers stay in ``signoff/pending`` with this as a fifth attempt.
      - run record r14, trials a to f

@@ -31,7 +31,7 @@ Cells are the standard cells' area summed from the final DEF's components and th
      - ``base``: the same
    * - r13
      - none
-     - 0.409, 2.085, 67, +0.484 / +0.071 (sign-off)
+     - 0.405, 2.085, 67, +0.484 / +0.071 (sign-off)
      - 0.614, 2.175, 133, +0.217 / +0.031 (sign-off)
    * - a
      - removal (taken out or load taken out, each with one buffer sized), sizing in place where the cell fits before its neighbour; step's own figure 1.961 to 2.258 ns in ``final``
@@ -58,16 +58,16 @@ Cells are the standard cells' area summed from the final DEF's components and th
      - 0.310 / 0.338 (1.933 to 2.271), 2.093, 67, +0.372 / +0.041; cells +501 um2 (53.95%)
      - 0.516 / 0.437 (2.017 to 2.453), 2.151, 133, +0.317 / +0.025; cells +2,804 um2 (52.89%)
 
-The spread after round 1 is the routed layout's before the second round; the final spread is after it. Port registers stayed within 0.103 to 0.190 ns of the mean at the slow corner in every trial, against 0.107 and 0.243 ns in runs r11 and r10.
+The spread after round 1 is the routed layout's before the second round; the final spread is after it. Run r13's row gives the flow's final report for spread and latency and sign-off for setup and hold. Port registers stayed within 0.103 to 0.190 ns of the mean at the slow corner in every trial, against 0.106 and 0.243 ns in runs r11 and r10.
 
 What the trials showed
 ======================
 
-- Timed on the extraction, the step reached 0.26 to 0.31 ns in ``final`` in every trial, but routing the changed nets again moved registers by up to 0.09 ns against the step's own figure. In trial b the step gave 1.966 to 2.257 ns and the routed layout 1.911 to 2.347 ns: a leaf made larger had its driver's net rerouted over 2,046 um of wire for 407 um of distance, through the channel beside it, and its eight registers came 0.12 ns after all others. The estimates of changed nets also ran slower than the extraction, so registers below them came early (1.976 ns estimated, 1.933 ns routed in trial f).
-- The fewer nets a round changes, the nearer the routed layout stays to the step's figure. In trial d, ``final``'s first round sized or moved 11 buffers and the routed spread was 0.277 ns for 0.308 estimated; the trials with removal changed 35 to 111 buffers' nets and their routed spread grew by 0.03 to 0.19 ns over the estimate. In ``base`` of trial b, ``u_charge[4]``'s output gate, whose single-load driver was taken out, was hung on a nearby net near the top of the tree (``clkbuf_3_1_0_clk``), and its registers arrived at 1.704 ns once routed, 0.3 ns before the rest.
+- Timed on the extraction, the step reached 0.29 to 0.31 ns in ``final`` in every trial, but routing the changed nets again moved registers by up to 0.09 ns against the step's own figure. In trial b the step gave 1.966 to 2.257 ns and the routed layout 1.911 to 2.347 ns: a leaf made larger had its driver's net rerouted over 2,046 um of wire for 407 um of distance, through the channel beside it, and its eight registers came 0.12 ns after all others. The estimates of changed nets also ran slower than the extraction, so registers below them came early (1.976 ns estimated, 1.933 ns routed in trial f).
+- The fewer nets a round changes, the nearer the routed layout stays to the step's figure. In trial d, ``final``'s first round sized or moved 11 buffers and the routed spread was 0.277 ns for 0.308 estimated; the trials with removal changed the nets of 34 to 111 buffers, and their routed spread came out 0.12 to 0.19 ns wider than the step's own figure. In ``base`` of trial b, ``u_charge[4]``'s output gate, whose single-load driver was taken out, was hung on a nearby net near the top of the tree (``clkbuf_3_1_0_clk``), and its registers arrived at 1.704 ns once routed, 0.3 ns before the rest.
 - ``base``'s spread does not close by sizing and moves. Its latest registers lie behind ``u_charge[2]``'s output and word gates, whose branches start with a weak gate driving up to 367 um of wire and a ``sg13g2_buf_1``; sizing the buffers above them one at a time either left them late or made other registers early, and trial e, which allows the second, reached 1.955 to 2.403 ns in its own figure and 0.407 ns routed.
 - Balancing costs hold cells and area. The clock arrivals that the balancing moves bring hold paths near their margin: in trial d the first round put 680 delay cells in ``final`` (559 in run r13), and the second round, which run r13 did not need, another 416 on endpoints that met hold narrowly; and the area recovery, run after the balancing, was taken back because one endpoint came to its 0.30 ns margin. ``final`` then came to about 54.13% against the specification's 54%. With the recovery first and hold mended in the second round only where it failed (trial f), ``final`` stayed at about 53.95% and ``base`` at about 52.89%, but ``final``'s spread then came out 0.338 ns.
-- Taking single-load buffers out with the remaining buffers sized kept 34 to 111 of them out of the estimate's window (final 67 to 17 in trial a, base 133 to 36 in trial b), but the routed spread grew each time, for the reasons above.
+- Taking single-load buffers out with the remaining buffers sized took 34 to 111 of them out within the window on the step's own timing (``final`` 67 to 17 in trial a, ``base`` 133 to 36 in trial b), but the routed spread grew each time, for the reasons above.
 
 No trial met the skew target in both revisions, and none met it in ``final`` with the utilization target; ``base``'s mean latency came under 2.14 ns in trial e only (2.129 ns), with its utilization over 1.0's 52.96%. The step therefore stays off, the layouts of run r13 stand, and the three clock targets stay in ``signoff/pending`` with this record as a fifth attempt.
 
