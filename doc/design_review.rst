@@ -76,8 +76,8 @@ The architecture plan was reviewed before any design work, against the requireme
    * - DR-13
      - The column gap offers 57 vertical tracks (15, 21 and 21 in its three gcells), and 202 nets join the south channel to cells below the array, 106 join the two channels. The read-address registers of layers 4, 6 and 7 sat in the south band, so their buses climbed the gap.
      - high
-     - Not closed. Fixing every SRAM pin register in its channel, as the capture registers are, is the next step; it does not cut the number of wires across the gap, only their place, so it was not taken before sign-off.
-     - run record r07
+     - Not closed. Fixing every SRAM pin register in its channel, as the capture registers are, is the next step; it does not cut the number of wires across the gap, only their place, so it was not taken before sign-off. Tried in run record r15, it made the overflow larger on every seed (up to 346 tracks), because the write and address registers fill the rows over the south channel's west mouth. A 40 um gap with thinned ends came nearest (14 and 35 tracks on the pinned seed, 3 to 19 on the others, at the gap's ends) and was not taken.
+     - run records r07 and r15
    * - DR-14
      - The west centroid region ends 12 um from the array and covers the south mouth's approach, so 314 cells of unit 2 lay at x 567 to 717 um, y 776 to 1,006 um, among the overflowing gcells.
      - medium
@@ -226,8 +226,8 @@ The architecture plan was reviewed before any design work, against the requireme
    * - DR-38
      - Balancing the clock tree on the routed layout's extraction, with only the changed nets estimated, brought ``final`` to 0.29 to 0.31 ns in the step's own timing, but routing the changed nets again moved registers by up to 0.09 ns: a larger leaf had its driver's net rerouted over 2,046 um for 407 um of distance, and a clock gate hung on a net near the top of the tree arrived 0.3 ns early once routed. ``base``'s latest branches, behind weak clock gates with long first wires, closed neither by size nor by place (0.407 ns at best).
      - high
-     - Not closed. The step is in the ECO stage and off; the skew, ``base``'s latency and the single-load buffers stay in ``signoff/pending`` with this as a fifth attempt.
-     - run record r14, trials a to f
+     - Not closed. The step is in the ECO stage and off; the skew, ``base``'s latency and the single-load buffers stay in ``signoff/pending`` with this as a fifth attempt. The router's own repair of the routed tree, a sixth, judged rounds on its own extraction and left 0.488 and 0.456 ns on sign-off's, with 0.35 to 0.40 ns more latency and hold missed at the fast corner; not taken.
+     - run record r14, trials a to f; run record r15
    * - DR-39
      - With the clock tree changed in the ECO stage, the area recovery after it was taken back because one endpoint came to its 0.30 ns margin, and the second round's hold repair, which run r13 never reached, padded 454 endpoints that met hold narrowly with 416 delay cells; ``final`` came to about 54.13% utilization.
      - medium

@@ -477,7 +477,7 @@ Only Metal5 runs over the macros, so every wire that joins a cell in a channel t
      - 55 to 65 (fetch addresses and slot clears to both channels, the band map's first groups)
      - 60 on Metal2 and Metal4
 
-The channels are therefore 110 um high, and the strap-to-rail via stacks, with their landing pads on Metal2 to Metal5, are left out of each channel's west mouth (150 um west of the array to 200 um east of its west side, and 60 um above and below the channel west of the array) and out of the column gap with 40 um on either side, from the band map to the north edge. Each stack blocks two or three horizontal tracks where it crosses a rail. The rails in those areas are fed from the stacks on either side, and the macros' own grids are kept. A 30 um column gap was tried and did not lower the overflow (run record r07).
+The channels are therefore 110 um high, and the strap-to-rail via stacks, with their landing pads on Metal2 to Metal5, are left out of each channel's west mouth (150 um west of the array to 200 um east of its west side, and 60 um above and below the channel west of the array) and out of the column gap with 40 um on either side, from the band map to the north edge. Each stack blocks two or three horizontal tracks where it crosses a rail. The rails in those areas are fed from the stacks on either side, and the macros' own grids are kept. A 30 um column gap was tried and did not lower the overflow (run record r07). In run record r15 a gap of 30 or 40 um lowered it on most seeds, with the gap's ends thinned too, but left some at those ends on every seed, and fixing every SRAM pin register in its channel raised it; neither was taken.
 
 Power grid
 ----------

@@ -142,3 +142,12 @@ Each row is a run that decided something. Its record is the file named in the fi
      - 37 and 183 tracks (routing stage of r13, unchanged)
      - not run
      - +501 to +9,745 over r13 (standard cells, trials d to f)
+   * - r15_gap_and_tree_repair
+     - b3c3a42 (trials: ``runs/r15_trials.patch``)
+     - first global route of both revisions on three seeds for six floorplan trials (v1 to v6); the router's own clock tree repair on run r13's final layouts; no sign-off
+     - not timed (overflow trials)
+     - not timed
+     - -0.053 to +0.034 (flow, fast, clock repair)
+     - 3 to 858 tracks (trials; best v5: 14 and 35 on the pinned seed)
+     - not run
+     - not counted
