@@ -2,7 +2,7 @@
 Ananas-TRG design review
 ==========================
 
-The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. A second review of the plan, after the base revision was signed off, added DR-9 to DR-11, each of which was then run on the design as it stood. The floorplan change that widened the channels (run record r07) was reviewed the same way against the requirements and the new floorplan section, on the placed and globally routed layout of that change, and added DR-12 to DR-21. A reading of the release 1.0 layouts added R-6 to R-10, which release 1.1 answers, and the review of its planned trees and spare cells added DR-22 to DR-29. DR-30 to DR-32 were found while the views and sign-off of release 1.1 were checked, DR-33 to DR-37 in the clock balancing trials and the area recovery after it (run records r12 and r13), and DR-38 and DR-39 in the balancing trials on the routed layout (run record r14). Each finding below is a case that failed, with the fix that was made and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
+The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. A second review of the plan, after the base revision was signed off, added DR-9 to DR-11, each of which was then run on the design as it stood. The floorplan change that widened the channels (run record r07) was reviewed the same way against the requirements and the new floorplan section, on the placed and globally routed layout of that change, and added DR-12 to DR-21. A reading of the release 1.0 layouts added R-6 to R-10, which release 1.1 answers, and the review of its planned trees and spare cells added DR-22 to DR-29. DR-30 to DR-32 were found while the views and sign-off of release 1.1 were checked, DR-33 to DR-37 in the clock balancing trials and the area recovery after it (run records r12 and r13), DR-38 and DR-39 in the balancing trials on the routed layout (run record r14), and DR-40 to DR-45 in a review of clock gate copies by region and its trials (run record r16), which were not taken. Each finding below is a case that failed, with the fix that was made and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +233,33 @@ The architecture plan was reviewed before any design work, against the requireme
      - medium
      - The area recovery now runs before any clock change in the round, and the second round mends hold only where it fails. With these, trial f kept ``final`` at about 53.95% and ``base`` at about 52.89%; on run r13's layouts, where no clock changes, the ECO stage's output is unchanged.
      - run record r14, trials d to f and the step off
+   * - DR-40
+     - A copy of a clock gate made at the tree stage took its scan enable from the nearest scan-enable leaf with room, but 1,387 of the 1,463 leaves already drove eight loads, so 119 of 236 gates in ``base`` hung more than 200 um from their leaf and ``u_charge[2].u_buffer.u_word0_gate`` 1.43 mm from ``se_tree_0_398``. The scan-enable tree took 3.003 ns against its 3.0 ns target.
+     - high
+     - Not closed. Copies made before the tree is planned (trials e and f) kept it within 2.69 to 2.76 ns; planning it again after copies made at the tree stage (trial h) took 2.82 to 3.20 ns. The copies are not in the flow.
+     - run record r16, trials c, e, f and h
+   * - DR-41
+     - Halving a gate's registers by count until each group spans 400 um left 25 copies with one register and 14 with two in trial c, each a gate and a buffer for one or two clock pins, whose clock power can exceed what the gating saves.
+     - medium
+     - Not closed. Never splitting off fewer than four registers (trial e) left groups of four to seven spread over up to 600 um, and the spread came to 0.756 and 0.853 ns. Clock power was not measured in any trial.
+     - run record r16, trials c, e and f
+   * - DR-42
+     - The ECO stage stopped on ``final`` in trial c: the tree builder had put ``sg13g2_inv_16`` cells in the tree, and the balancing step, which walks buffers and clock gates, found a register that it could not place under the root.
+     - medium
+     - The builder is told to use no inverters in the trial code (trials d to h), which both revisions then completed. The released tree has none.
+     - run record r16, trials c and d
+   * - DR-43
+     - The copies moved the capture clocks of short paths: ``base`` of trial d missed hold at the fast corner by 16 ps, e's ``base`` by 35 ps and h's ``final`` by 6 ps, and f's hold cells grew by 1,717 um2 in ``base`` and 2,758 um2 in ``final``.
+     - medium
+     - Not closed. With the copies, ``final`` came to about 54.14% utilization in trial f, over the specification's 54%.
+     - run record r16, trials d, e, f and h
+   * - DR-44
+     - A copy placed at its group's centre can fall on an SRAM or inside a centroid region that its gate does not belong to, and legalization then moved it up to 354 um from its registers (``u_charge[7].u_buffer.u_fetch_gate`` on its own SRAM, ``u_charge[2].u_buffer.u_word0_gate`` to the west edge of ``centroid_west``).
+     - medium
+     - Trials e to h place each copy on the register nearest its group's centre, which is always a legal place in a row.
+     - run record r16, trials e to h
+   * - DR-45
+     - Copies made at the tree stage are not in the placed netlist that the project's equivalence check proves, and only sign-off's equivalence would see them. Copies made after global placement are in it, but the proof then left 22 to 32 points of ``u_fit.sum_zc_q`` undecided after 300 s on four threads and 1,200 s on one, where run r13's placed netlist took 46 s.
+     - medium
+     - Not closed. Either place needs its own proof of the copies before the copies can be taken.
+     - run record r16, trials e and f

@@ -151,3 +151,12 @@ Each row is a run that decided something. Its record is the file named in the fi
      - 3 to 858 tracks (trials; best v5: 14 and 35 on the pinned seed)
      - not run
      - not counted
+   * - r16_gate_copies
+     - 85cca1f (trials: ``runs/r16_trials.patch``)
+     - eight flows of both revisions from the tree stage or global placement to the final report with copies of the clock gates by region (trials a to h), no sign-off
+     - +0.061 to +0.556 (flow, trials; c's ``final`` negative)
+     - not read
+     - -0.035 to +0.057 (flow, fast, trials)
+     - 27 to 96 tracks (routing stage, trials)
+     - not run
+     - -773 to +9,400 over r13 (standard cells, trials a, c and f)
