@@ -95,8 +95,12 @@ What the trials showed
 - The copies take the weak gates' long wires out of the tree. In f's ``base``, 11,032 of the 11,268 registers arrive within 1.90 to 2.10 ns. What is left of the spread comes from a few groups: copies of one to three registers in the channel rows, whose one buffer and gate come after a clock pin that the builder balanced as a register's, and groups that still span several hundred microns.
 - The tree builder's own result swings more than any of these changes. ``base``'s mean latency went from 1.842 to 2.548 ns between trials that did not touch the upper tree, and in trial b the branch to ``u_centroid[0]`` ran through nets of 762, 1,725, 1,434, 944, 1,171 and 722 um, up to the north channel and back down to the south one. The placed estimate times such nets up to 0.15 ns slower than the routed layout (the east side of ``base`` arrived 0.13 to 0.15 ns earlier once routed, the channels' west ends 0.04 to 0.09 ns later). An estimate from the global route came within 0.040 ns of the routed arrivals (standard deviation, register by register), against 0.066 ns for the placed estimate.
 - The ECO stage's balancing closed the spread to 0.268 to 0.306 ns from 0.40 to 0.82 ns routed (c, d), and widened it where the routed tree had outliers at both ends (e's ``base``: 0.674 ns routed, 0.756 ns final).
-- Every trial within 0.01 ns of the skew target missed another target: c's scan-enable tree took 3.003 ns (a copy's scan enable went to a leaf up to 1.43 mm away, since 1,387 of the 1,463 leaves were full), d's ``base`` missed hold at the fast corner by 16 ps and the latency target, and f's ``final`` came to about 54.14% utilization.
+- Every trial within 0.01 ns of the skew target in a revision missed another target there: c's scan-enable tree took 3.003 ns (a copy's scan enable went to a leaf up to 1.43 mm away, since 1,387 of the 1,463 leaves were full), and d's ``base`` missed hold at the fast corner by 16 ps and the latency target. The copies also cost area: f's ``final`` came to about 54.14% utilization.
 - Copies made after global placement (e, f) go into the placed netlist that the project's equivalence check proves. On ``base`` the proof left 22 points of ``u_fit.sum_zc_q`` undecided after 1,200 s on one thread (trial e), and 32 after its 300 s on four (trial f); the same command proved run r13's placed netlist in 46 s on four threads.
+
+- The trials repeat at the flow's default thread count: trial h's ``base``, rebuilt at eight threads from synthesis's netlist, gave tree-stage and routed DEF files equal to the seven-thread run's but for the header.
+
+The copies leave the builder's upper tree as the largest cause of the spread and of ``base``'s latency. A trunk that the flow builds itself down to the regions, with the builder working only below it, would take that swing out; it was not tried.
 
 No trial met the skew target together with the other targets, so nothing was taken, and the three clock targets stay in ``signoff/pending`` with this record as a seventh attempt. The copies' cases from the review of this change are DR-40 to DR-45 in the design review.
 
