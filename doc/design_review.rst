@@ -2,7 +2,7 @@
 Ananas-TRG design review
 ==========================
 
-The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. A second review of the plan, after the base revision was signed off, added DR-9 to DR-11, each of which was then run on the design as it stood. The floorplan change that widened the channels (run record r07) was reviewed the same way against the requirements and the new floorplan section, on the placed and globally routed layout of that change, and added DR-12 to DR-21. A reading of the release 1.0 layouts added R-6 to R-10, which release 1.1 answers, and the review of its planned trees and spare cells added DR-22 to DR-29. DR-30 to DR-32 were found while the views and sign-off of release 1.1 were checked, DR-33 to DR-37 in the clock balancing trials and the area recovery after it (run records r12 and r13), DR-38 and DR-39 in the balancing trials on the routed layout (run record r14), and DR-40 to DR-45 in a review of clock gate copies by region and its trials (run record r16), which were not taken. Each finding below is a case that failed, with the fix that was made and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
+The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. A second review of the plan, after the base revision was signed off, added DR-9 to DR-11, each of which was then run on the design as it stood. The floorplan change that widened the channels (run record r07) was reviewed the same way against the requirements and the new floorplan section, on the placed and globally routed layout of that change, and added DR-12 to DR-21. A reading of the release 1.0 layouts added R-6 to R-10, which release 1.1 answers, and the review of its planned trees and spare cells added DR-22 to DR-29. DR-30 to DR-32 were found while the views and sign-off of release 1.1 were checked, DR-33 to DR-37 in the clock balancing trials and the area recovery after it (run records r12 and r13), DR-38 and DR-39 in the balancing trials on the routed layout (run record r14), DR-40 to DR-45 in a review of clock gate copies by region and its trials (run record r16), which were not taken, and DR-46 to DR-48 in the trials of a clock tree built by the flow itself (run record r17), which was not taken either. Each finding below is a case that failed, with the fix that was made and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +263,18 @@ The architecture plan was reviewed before any design work, against the requireme
      - medium
      - Not closed. Either place needs its own proof of the copies before the copies can be taken.
      - run record r16, trials e and f
+   * - DR-46
+     - A register or branch that is alone in its zone at a level of the planned clock tree, or far from the rest of its clock gate's registers, has no group to join, and rising a level unbuffered put it one or two levels early: ``u_charge[2].u_buffer.word1[9]`` arrived at 1.669 ns against a mean of 1.999 ns (30 such items in ``base``).
+     - high
+     - Trials d and e join a lone item to a group with room or pair it with an item of a larger group within 400 um, and pair what is left whatever the distance, so that no item rises unbuffered. The far pairs then made leaves whose wire passed 1,000 um, and the ECO stage's mend of such a leaf put ``u_charge[2].u_buffer.strips_e15[54]`` 0.21 ns after the window that held the other registers. Not closed; the planned tree is not in the flow.
+     - run record r17, trials c to e
+   * - DR-47
+     - Placement does not weigh clock nets, and it left clock gates up to 1 mm from their registers (``u_charge[4].u_buffer.u_word0_gate`` at y = 446 um, the top of its registers' planned branch at y = 1,512 um), so in a test of the planned tree at the tree stage, before trial a, that gate took 1.0 ns to drive its branch.
+     - high
+     - The planned tree moves each gate beside its branch's top, and the reset and scan-enable leaves take the moved gates as the tree builder's moves required (the specification, Reset and scan-enable trees): the scan-enable tree took 2.31 to 2.72 ns and the core reset 1.93 to 2.86 ns on the routed layouts of trials a to f.
+     - run record r17, trials a to f
+   * - DR-48
+     - With the planned tree's top buffer at the core's centre, the clock pin drove 2,530 um of wire with an antenna diode on it in trial c's ``final``, and the top buffer took 0.9 ns at an input slew of 0.5 ns, so the mean latency came to 2.61 ns.
+     - medium
+     - Trial e puts the top buffer beside the clock pin; ``final``'s mean latency came to 1.81 ns.
+     - run record r17, trials c and e

@@ -557,7 +557,7 @@ The routed layouts of runs r10 (``base``) and r11 (``final``) give, at the slow 
      - 133
      - 67
 
-The skew target, ``base``'s mean latency and the single-load buffers are not met, and they stand in ``signoff/pending``. The spread comes from the registers behind clock gates and from the tree builder's leaves in the channels, which it balances against the rest only coarsely; a balance struck before routing does not survive it (run record r12), and one struck on the routed layout moves again when the changed nets are routed (run record r14). A copy of each clock gate for each group of its registers within 400 um, placed at the group, took the weak gates' long first wires out of the tree and brought 11,032 of ``base``'s 11,268 registers within 0.20 ns of each other, but the builder's own tree then swung by up to 0.7 ns of mean latency between trials, and no trial met the skew target with the scan-enable tree, hold and utilization targets, so the copies are not in the flow (run record r16).
+The skew target, ``base``'s mean latency and the single-load buffers are not met, and they stand in ``signoff/pending``. The spread comes from the registers behind clock gates and from the tree builder's leaves in the channels, which it balances against the rest only coarsely; a balance struck before routing does not survive it (run record r12), and one struck on the routed layout moves again when the changed nets are routed (run record r14). A copy of each clock gate for each group of its registers within 400 um, placed at the group, took the weak gates' long first wires out of the tree and brought 11,032 of ``base``'s 11,268 registers within 0.20 ns of each other, but the builder's own tree then swung by up to 0.7 ns of mean latency between trials, and no trial met the skew target with the scan-enable tree, hold and utilization targets, so the copies are not in the flow (run record r16). A tree that the flow builds itself, level by level from the registers up with each clock gate's branch standing in for a level, and sized from the top down so that each branch's registers arrive on average at the mean, met ``base``'s mean latency and held no single-load buffer beyond one or two that the ECO stage or the band map's SRAM lead added, but left 23 of ``base``'s registers up to 0.21 ns outside a 0.30 ns window, and its buffers put ``final`` over 54% utilization, so it is not in the flow either (run record r17).
 
 Reset and scan-enable trees
 ---------------------------

@@ -160,3 +160,12 @@ Each row is a run that decided something. Its record is the file named in the fi
      - 27 to 96 tracks (routing stage, trials)
      - not run
      - -773 to +9,400 over r13 (standard cells, trials a, c and f)
+   * - r17_planned_clock_tree
+     - 2d5c532 (trials: ``runs/r17_trials.patch``)
+     - ten flows from the tree stage with a clock tree built by the flow itself (trials a to f; a and b ``base`` only; trial f's ``base`` ended in its ECO stage), no sign-off
+     - +0.005 to +0.673 (flow, trials)
+     - not read
+     - +0.024 to +0.053 (flow, fast, trials)
+     - 32 to 861 tracks (routing stage, trials)
+     - not run
+     - +11,128 to +19,648 over r13 (standard cells, ``final`` of trials d to f)
