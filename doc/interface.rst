@@ -210,8 +210,8 @@ Counters are 16 bits wide, saturate at 65,535, and are cleared by writing any va
    * - 0x000
      - ``ID``
      - RO
-     - 0x41545200 (``base``), 0x41545201 (``final``)
-     - bit 0 is the revision, 0 in ``base`` and 1 in ``final``
+     - 0x41545200 (``base``), 0x41545201 (``final`` and ``eco1``)
+     - bit 0 is the revision, 0 in ``base`` and 1 in ``final`` and ``eco1``
    * - 0x004
      - ``STATUS``
      - mixed
@@ -261,7 +261,7 @@ Counters are 16 bits wide, saturate at 65,535, and are cleared by writing any va
      - ``QUALITY_MAX``
      - RW, TMR
      - 255
-     - bits 7..0, largest fit quality that is sent, without effect in ``base``
+     - bits 7..0, largest fit quality that is sent, without effect in ``base``; in ``eco1`` it applies to fits of three or more used layers only
    * - 0x040
      - ``CNT_CAND``
      - counter
@@ -296,7 +296,7 @@ Counters are 16 bits wide, saturate at 65,535, and are cleared by writing any va
      - ``CNT_QUALITY``
      - counter
      - 0
-     - drops by the fit-quality cut, always zero in ``base``
+     - drops by the fit-quality cut, always zero in ``base``; in ``eco1`` a fit of two layers is never counted
    * - 0x05C
      - ``CNT_STRIP_DROP``
      - counter
@@ -338,8 +338,8 @@ Where requests meet
      - a write that has completed (``apb_pready`` high) before E0 of the crossing is seen by it, one that starts after E0 is not, and in between the order is free
    * - An APB configuration write and the pipeline using that register
      - the new value takes effect at core edge W (see APB transfers), and each stage reads the register when it acts, so a crossing in flight during the write may see the old value in one stage and the new value in a later one
-   * - An APB write to ``QUALITY_MAX`` and the crossings in flight (``final``)
-     - a crossing whose word 2 is sampled at edge W - 30 or later is cut against the new value, and an earlier crossing against the old one, because the cut reads the register at its E31
+   * - An APB write to ``QUALITY_MAX`` and the crossings in flight (``final`` and ``eco1``)
+     - a crossing whose word 2 is sampled at edge W - 30 or later is cut against the new value, and an earlier crossing against the old one, because the cut reads the register at its E31; in ``eco1`` a fit of two layers in flight is sent whichever value it meets, because its exemption, loaded at its E29, does not depend on the register
    * - A counter event and an APB write that clears the counter, at the same core edge
      - the clear wins and the event is lost, and because of the clock crossing the order is free as seen from APB
    * - ``TMR_INJECT`` and any other write

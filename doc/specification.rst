@@ -4,7 +4,7 @@ Ananas-TRG specification
 
 Ananas-TRG is the segment trigger of one chamber region of a muon endcap sector. Every bunch crossing it takes the pad frames of eight thin-gap chamber layers, finds a 3-of-4 pad coincidence in the pivot and in the confirm quadruplet, looks up the winning tower in a band map, fetches the strip charges of that band from eight charge buffers, computes a centroid in each layer, fits a straight line through the layers, and sends one 54-bit candidate. The sector trigger chip holds three copies of the block, one for each region, stacked north to south.
 
-The block is one flat level, ``ananas_trg``, on IHP SG13G2 with nine of the PDK's SRAMs. It runs on a 120.24 MHz core clock, three cycles for each 40.08 MHz bunch crossing, and answers every crossing a fixed 32 cycles after its last pad word. Two revisions are built from one tree: ``base``, whose fit-quality field is zero, and ``final``, which adds the fit-quality word and its cut. The revisions have the same outline, pins and latency.
+The block is one flat level, ``ananas_trg``, on IHP SG13G2 with nine of the PDK's SRAMs. It runs on a 120.24 MHz core clock, three cycles for each 40.08 MHz bunch crossing, and answers every crossing a fixed 32 cycles after its last pad word. Two revisions are built from one tree: ``base``, whose fit-quality field is zero, and ``final``, which adds the fit-quality word and its cut. The revisions have the same outline, pins and latency. A third revision, ``eco1``, is ``final`` changed in metal only after tapeout, so that fits of two layers are exempt from the quality cut (see Fit quality and ECO 1).
 
 Ports and registers are listed in the interface description (Ananas-TRG interface). This document defines what the block computes and when, bit for bit, so that a model and a testbench can be written from it. The RTL was frozen at commit f418ec8, and from then on a change to it needs a reason from a report, a review finding or a failing test. It changed once since then, at commit bb9a60e, for the review findings DR-10 and DR-11.
 
@@ -143,7 +143,7 @@ The pipeline is a fixed sequence of stages. A crossing enters it when its third 
      - candidate output register
      - ``cand_out``
 
-The ``fit_quality`` stages exist in ``final`` only. In ``base`` the crossing's fields are carried from E29 to E32 without them, so both revisions load the output register at E32.
+The ``fit_quality`` stages exist in ``final`` and ``eco1`` only. In ``base`` the crossing's fields are carried from E29 to E32 without them, so both revisions load the output register at E32. In ``eco1`` the fit-quality stage also loads, at E29, whether the fit used fewer than three layers (see Fit quality).
 
 Pad frames
 ==========
@@ -321,10 +321,21 @@ The cut compares the quality with ``QUALITY_MAX`` at E31, using the value that t
 
 In ``base`` the field is zero, no candidate is dropped for its quality and ``CNT_QUALITY`` stays zero. ``QUALITY_MAX`` can still be written and read there, and has no effect.
 
+Exemption of two-layer fits in ``eco1``
+---------------------------------------
+
+In ``final`` the cut drops two-layer fits at the chamber edges for a reason that is not their residuals, because their quality shows only the clamp of position or slope. In ``eco1`` a fit with fewer than three used layers is therefore exempt from the cut. Such a crossing, once it has passed the layer count and the window, gives a candidate whatever its quality and ``QUALITY_MAX`` hold, with its quality in bits 7..0 as in ``final``, and ``CNT_QUALITY`` is not incremented for it. A fit with three or more used layers is cut exactly as in ``final``.
+
+The exemption is decided at E29, when the fit-quality stage loads whether fewer than three of the fit's used layers are set, from the same used layers that give the residuals. The cut at E31 reads that value together with the quality and ``QUALITY_MAX``. A crossing can reach the cut only with at least max(2, ``MIN_LAYERS``) used layers, so the exemption applies to fits of exactly two layers, and never while ``MIN_LAYERS`` is 3 or more, because such fits are then dropped for too few layers. A core reset clears the stored value, as it clears the rest of the pipeline, so no crossing in flight across a reset is sent.
+
+For example, with ``QUALITY_MAX`` at 37, layers 4 and 5 at c = 0 and c = 15 give position 0 after its clamp, slope 120 and quality 135. ``final`` drops that crossing and increments ``CNT_QUALITY``, while ``eco1`` sends it with 135 (0x87) in bits 7..0 and leaves ``CNT_QUALITY`` unchanged. Layers 0 to 6 at c = 1000 and layer 7 at c = 1016 give quality 25, which both revisions drop against a ``QUALITY_MAX`` of 24 and send against 25.
+
+Latency, throughput, ports, every other field and counter, the reset behaviour and the order of the outcomes are those of ``final``. The ``ID`` register also reads as in ``final``, because its revision bit is not changed by the ECO.
+
 Candidate
 =========
 
-A crossing with a tower gives exactly one of these outcomes, checked in this order: a parity drop, a drop for too few layers, a window drop, a quality drop (``final``), or a candidate. ``CNT_CAND`` counts candidates.
+A crossing with a tower gives exactly one of these outcomes, checked in this order: a parity drop, a drop for too few layers, a window drop, a quality drop (``final``, and in ``eco1`` for fits of three or more layers only), or a candidate. ``CNT_CAND`` counts candidates.
 
 A candidate is sent by loading the output register at E32: ``cand_valid`` is high for that one cycle and ``cand_data`` holds the fields below. In every other cycle ``cand_valid`` is low and ``cand_data`` is zero.
 
