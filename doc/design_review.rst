@@ -2,7 +2,7 @@
 Ananas-TRG design review
 ==========================
 
-The architecture plan was reviewed before any design work, against the requirements alone, by working concrete cases through it. A second review of the plan, after the base revision was signed off, added DR-9 to DR-11, each of which was then run on the design as it stood. The floorplan change that widened the channels (run record r07) was reviewed the same way against the requirements and the new floorplan section, on the placed and globally routed layout of that change, and added DR-12 to DR-21. A reading of the release 1.0 layouts added R-6 to R-10, which release 1.1 answers, and the review of its planned trees and spare cells added DR-22 to DR-29. DR-30 to DR-32 were found while the views and sign-off of release 1.1 were checked, DR-33 to DR-37 in the clock balancing trials and the area recovery after it (run records r12 and r13), DR-38 and DR-39 in the balancing trials on the routed layout (run record r14), DR-40 to DR-45 in a review of clock gate copies by region and its trials (run record r16), which were not taken, and DR-46 to DR-48 in the trials of a clock tree built by the flow itself (run record r17), which was not taken either. Each finding below is a case that failed, with the fix that was made and the test or run that shows the fix. The last column names a bench run (``+test=NAME``) or a run record in ``runs/``.
+Each row of the table below is a case that failed in a review of the design, its plan or its layouts. It gives the case, its severity, the fix that was made or the reason none was made, and what covers it, which is a bench run (``+test=NAME``), a make target, a sign-off check, a document section or a run record. The rows stand in the order they were found: DR-1 to DR-11 from two reviews of the architecture plan, DR-12 to DR-21 from the review of the channel floorplan (run record r07), R-6 to R-10 from a reading of the release 1.0 layouts, DR-22 to DR-48 from release 1.1, its area recovery and the clock trials after it, and R-11 and R-12 from a reading of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +278,13 @@ The architecture plan was reviewed before any design work, against the requireme
      - medium
      - Trial e puts the top buffer beside the clock pin; ``final``'s mean latency came to 1.81 ns.
      - run record r17, trials c and e
+   * - R-11
+     - The README opened with two long paragraphs of attempt history between the design and the table of targets, so a reader had to search them for what was released and what stays open.
+     - low
+     - The README gives the design, the layout picture, the targets against results with the commit and run of each figure, a few sentences on what is closed and open, the documents and the build commands. The history of releases 1.0, 1.1 and 1.1.1 and of the attempts at the open targets, with every figure the README held, moved to the release history.
+     - README, What is closed and what is open; Release history
+   * - R-12
+     - Each row of ``signoff/pending`` ran to a page of attempt history, and the opening of this review told which review and which run added each range of findings, leaving what the table holds to its last two sentences.
+     - low
+     - Each pending row gives its figure, its target, its cause in a sentence or two and the run records of its attempts. The opening says what the table holds, and the rows name their runs.
+     - ``signoff/pending``, the opening of this review
