@@ -15,7 +15,7 @@ CHECK_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(BUILD
 CHECK_KIND = $(if $(filter rtl,$(CHECK_NETLIST)),rtl,$(if $(filter %.def,$(CHECK_NETLIST)),def,netlist))
 CHECK_TAG ?= $(if $(filter rtl,$(CHECK_NETLIST)),rtl,$(subst /,-,$(patsubst /%,%,$(patsubst $(CURDIR)/%,%,$(abspath $(basename $(CHECK_NETLIST)))))))
 CHECK_RUN = $(CHECKS_DIR)/$(CHECK_TAG)
-CHECK_FIT_QUALITY = $(if $(filter final,$(VARIANT)),1,0)
+CHECK_FIT_QUALITY = $(if $(filter final eco1,$(VARIANT)),1,0)
 SIM_NETLIST = $(if $(filter def,$(CHECK_KIND)),$(CHECK_RUN)/ananas_trg.v,$(CHECK_NETLIST))
 
 # The chains are traced in the layout beside the netlist unless SCAN_DEF names another
