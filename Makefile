@@ -20,14 +20,24 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn gplace place cts route final gds views check-views check-views-sessions check-views-selftest signoff signoff-base signoff-final signoff-variant pins ci-flow check-flow check-floorplan check-floorplan-place check-floorplan-selftest check-flow-selftest check-flow-final picture clean FORCE
+.PHONY: synth floorplan pdn gplace place cts route final gds views check-floorplan-final layout-base layout-final layout-eco1 signoff-eco1 check-views check-views-sessions check-views-selftest signoff signoff-base signoff-final signoff-variant pins ci-flow check-flow check-floorplan check-floorplan-place check-floorplan-selftest check-flow-selftest check-flow-final picture clean FORCE
 
 # Revision
 FIT_QUALITY_base := 0
 FIT_QUALITY_final := 1
+FIT_QUALITY_eco1 := 1
 FIT_QUALITY := $(FIT_QUALITY_$(VARIANT))
 ifeq ($(FIT_QUALITY),)
-$(error VARIANT must be base or final, not '$(VARIANT)')
+$(error VARIANT must be base, final or eco1, not '$(VARIANT)')
+endif
+
+# ECO 1 is the final revision changed in metal only. Its RTL, model and bench are the frozen ones with
+# eco/eco1.patch applied, in a copy under its build folder, and its layout starts from final's.
+ECO_PATCH := eco/eco1.patch
+ECO_SOURCES := $(BUILD)/src
+ECO_START := build/final
+ifeq ($(VARIANT),eco1)
+RTL_ROOT := $(ECO_SOURCES)
 endif
 
 RTL_FILES = $(addprefix $(RTL_ROOT)/,$(shell sed -e 's/#.*//' $(RTL_LIST)))
@@ -60,8 +70,41 @@ cts: $(BUILD)/cts/ananas_trg.odb
 route: $(BUILD)/route/ananas_trg.odb
 final: $(BUILD)/final/ananas_trg.odb
 
+# Patched copy of the frozen sources, with the model's cases of eco1
+ECO_FROZEN_FILES = $(sort $(wildcard rtl/*.sv rtl/files.f model/*.py tb/*.sv) $(shell find tests/cases -type f))
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/applied
+
+$(ECO_SOURCES)/key: FORCE
+	@$(call stage_key,$@,$(ECO_PATCH) $(ECO_FROZEN_FILES))
+
+$(ECO_SOURCES)/applied: $(ECO_SOURCES)/key
+	@echo "eco-sources: copy the frozen sources to $(ECO_SOURCES) and apply $(ECO_PATCH)"
+	@rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/model $(ECO_SOURCES)/tb $(ECO_SOURCES)/tests
+	@mkdir -p $(ECO_SOURCES)/tests
+	@cp -r rtl model tb $(ECO_SOURCES)/ && cp -r tests/cases $(ECO_SOURCES)/tests/
+	@patch -d $(ECO_SOURCES) -p1 --batch --forward --no-backup-if-mismatch --reject-file=- < $(ECO_PATCH) \
+		> $(ECO_SOURCES)/patch.log 2>&1 || { cat $(ECO_SOURCES)/patch.log; \
+		echo "eco-sources: FAIL, $(ECO_PATCH) does not apply to the frozen sources"; exit 1; }
+	@echo "eco-sources: write the cases of eco1 from the patched model"
+	@cd $(ECO_SOURCES) && python3 model/gen_cases.py --revision eco1 --out tests/cases/eco1 > gen_cases.log 2>&1 \
+		|| { tail -n 20 gen_cases.log; echo "eco-sources: FAIL, the patched model wrote no cases"; exit 1; }
+	@touch $@
+
+# The patch must be refused where it no longer fits the frozen sources
+.PHONY: eco-sources-selftest
+eco-sources-selftest:
+	@mkdir -p build/eco_selftest
+	@sed -e '0,/^-[^-]/s/^-\([^-].*\)/-\1 changed/' $(ECO_PATCH) > build/eco_selftest/stale.patch
+	@echo "selftest: a patch whose first removed line no longer matches must stop the copy"
+	@if $(MAKE) --no-print-directory eco-sources VARIANT=eco1 BUILD=build/eco_selftest/eco1 \
+			ECO_PATCH=build/eco_selftest/stale.patch > build/eco_selftest/make.log 2>&1; then \
+		cat build/eco_selftest/make.log; echo "selftest: the stale patch was applied"; exit 1; fi
+	@grep 'FAIL, build/eco_selftest/stale.patch does not apply' build/eco_selftest/make.log
+	@echo "selftest: the stale patch was refused"
+
 # Synthesis
-$(BUILD)/synth/key: $(RTL_LIST) FORCE
+$(BUILD)/synth/key: $(RTL_LIST) $(if $(filter eco1,$(VARIANT)),$(ECO_SOURCES)/applied) FORCE
 	@$(call stage_key,$@,$(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(TOOL_FILES)) variant=$(VARIANT) \
 		centroid_units=$(CENTROID_UNITS) "synthesis=$(SYNTH_VERSION)"
 
@@ -120,6 +163,38 @@ $(BUILD)/route/ananas_trg.odb: $(BUILD)/route/key
 	$(call pnr_run,flow/route.tcl) 2>&1 | tee $(BUILD)/route/route.log
 	$(call extract_run,$(BUILD)/route/ananas_trg.def,$(BUILD)/route/parasitics)
 
+ifeq ($(VARIANT),eco1)
+# ECO 1 on final's routed layout. Spare cells are joined in metal, and only the nets whose pins changed, with
+# any net whose wires block a used spare's pins, are routed again.
+$(ECO_START)/final/ananas_trg.def: FORCE
+	$(MAKE) final VARIANT=final
+
+$(BUILD)/final/key: $(ECO_START)/final/ananas_trg.def FORCE
+	@$(call stage_key,$@,$< $(ECO_START)/final/parasitics/ananas_trg.slow.spef $(ECO_START)/final/parasitics/ananas_trg.fast.spef \
+		flow/eco1.tcl flow/lib/spares.tcl scripts/splice_nets.py flow/final_report.tcl flow/extract.tcl flow/lib/clock.tcl \
+		flow/lib/ports.tcl flow/lib/trees.tcl scripts/clock_report.tcl $(FLOW_FILES)) "layout=$(PNR_VERSION)" "timing=$(OPENROAD_VERSION)"
+
+$(BUILD)/final/ananas_trg.odb: $(BUILD)/final/key
+	rm -rf $(BUILD)/edit $(BUILD)/reroute $(BUILD)/reports/eco1.*
+	ECO_STEP=edit ECO_START=$(ECO_START)/final $(call pnr_run,flow/eco1.tcl) 2>&1 | tee $(BUILD)/final/edit.log
+	@for pass in 1 2 3 4 5; do \
+		ECO_STEP=reroute $(call pnr_run,flow/eco1.tcl) > $(BUILD)/final/reroute_$$pass.log 2>&1; status=$$?; \
+		grep '^eco1' $(BUILD)/final/reroute_$$pass.log; \
+		[ $$status -eq 3 ] || break; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(BUILD)/final/reroute_$$pass.log; echo "eco1: routing failed in pass $$pass"; exit 1; fi
+	scripts/splice_nets.py $(BUILD)/edit/ananas_trg.def $(BUILD)/reroute/ananas_trg.def $(BUILD)/final/spliced.def \
+		--nets $(BUILD)/edit/touched.txt $(BUILD)/reroute/freed.txt --start $(ECO_START)/final/ananas_trg.def \
+		| tee $(BUILD)/final/splice.log
+	ECO_STEP=finish $(call pnr_run,flow/eco1.tcl) 2>&1 | tee $(BUILD)/final/finish.log
+	$(call extract_run,$(BUILD)/final/ananas_trg.def,$(BUILD)/final/parasitics)
+	$(call pnr_run,flow/final_report.tcl) 2>&1 | tee $(BUILD)/final/report.log
+	for mode in func shift; do \
+		ECO_MODE=$$mode ECO_STEP=report $(call pnr_run,flow/eco1.tcl) > $(BUILD)/final/report_$$mode.log 2>&1 \
+			|| { tail -n 20 $(BUILD)/final/report_$$mode.log; exit 1; }; \
+		grep '^eco1' $(BUILD)/final/report_$$mode.log; \
+	done
+else
 # ECO on the routed layout, which writes the final layout and netlist
 $(BUILD)/final/key: $(BUILD)/route/ananas_trg.odb FORCE
 	@$(call stage_key,$@,$< $(BUILD)/route/parasitics/ananas_trg.slow.spef $(BUILD)/route/parasitics/ananas_trg.fast.spef \
@@ -132,6 +207,7 @@ $(BUILD)/final/ananas_trg.odb: $(BUILD)/final/key
 	ECO_INPUT=eco ECO_OUTPUT=final ECO_ROUND=2 $(call pnr_run,flow/eco.tcl) 2>&1 | tee $(BUILD)/final/eco2.log
 	$(call extract_run,$(BUILD)/final/ananas_trg.def,$(BUILD)/final/parasitics)
 	$(call pnr_run,flow/final_report.tcl) 2>&1 | tee $(BUILD)/final/report.log
+endif
 
 $(BUILD)/%/ananas_trg.def: $(BUILD)/%/ananas_trg.odb
 	@test -f $@
@@ -257,24 +333,31 @@ check-views-selftest:
 # Sign-off of the final layout, then the project's own sign-off scripts as make targets
 SIGNOFF_OUT ?= build/signoff/ananas_trg-$(VARIANT)
 SIGNOFF_ARGS ?=
-SIGNOFF_SCRIPTS ?= check-floorplan-place check-flow-final check-views antenna-strict \
-	$(if $(wildcard tools/checks.mk),scan-sim reset-x)
-SIGNOFF_JOBS ?= 7
+SIGNOFF_SCRIPTS ?= $(if $(filter eco1,$(VARIANT)),check-floorplan-final,check-floorplan-place) check-flow-final \
+	check-views antenna-strict $(if $(wildcard tools/checks.mk),scan-sim reset-x)
+SIGNOFF_JOBS ?= 5
 
-# Both revisions: build both layouts, then sign them off side by side, each with its own scripts
+# Every revision: build the layouts, base and final side by side and then ECO 1 on final's, and sign them off
+# side by side, each with its own scripts
 signoff:
-	$(MAKE) final gds views VARIANT=base
-	$(MAKE) final gds views VARIANT=final
-	$(MAKE) -k -j 2 --output-sync=target signoff-base signoff-final
+	$(MAKE) -j 2 --output-sync=target layout-base layout-final
+	$(MAKE) layout-eco1
+	$(MAKE) -k -j 3 --output-sync=target signoff-base signoff-final signoff-eco1
 
-signoff-base signoff-final: signoff-%:
+layout-base layout-final layout-eco1: layout-%:
+	$(MAKE) final gds views VARIANT=$* THREADS=$(THREADS)
+
+signoff-base signoff-final signoff-eco1: signoff-%:
 	$(MAKE) signoff-variant VARIANT=$* THREADS=$(THREADS)
 
-# Sign-off of one revision. The final revision is compared with the routed base layout.
+# Sign-off of one revision. The final revision is compared with the routed base layout, and ECO 1 with the
+# routed final layout.
 SIGNOFF_CONFIG_base := signoff/ananas_trg.toml
 SIGNOFF_CONFIG_final := signoff/ananas_trg.final.toml
+SIGNOFF_CONFIG_eco1 := signoff/ananas_trg.eco1.toml
 signoff-variant: $(BUILD)/final/ananas_trg.gds $(BUILD)/final/ananas_trg.v $(BUILD)/synth/ananas_trg.v views
 	$(if $(filter final,$(VARIANT)),$(MAKE) final VARIANT=base)
+	$(if $(filter eco1,$(VARIANT)),$(MAKE) final VARIANT=final)
 	$(MAKE) picture PICTURE_STAGE=final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG_$(VARIANT)) -D variant=$(VARIANT) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
@@ -304,6 +387,10 @@ check-flow-final: final
 # Hold the placed design to the utilization and the other floorplan targets
 check-floorplan-place: place
 	$(MAKE) check-floorplan CHECK_STAGE=place
+
+# ECO 1 has no placement of its own, so its routed layout is held to final's floorplan targets
+check-floorplan-final: final
+	$(MAKE) check-floorplan CHECK_STAGE=final
 
 ci-flow: gplace $(BUILD)/gplace/ananas_trg.v
 	$(MAKE) check-flow check-floorplan
@@ -335,6 +422,13 @@ check-flow-selftest: $(CHECK_DEF)
 		fi; \
 		grep "^FAIL $$item:" $$name.log | cut -c 1-200 || { echo "selftest: $$case did not fail on '$$item'"; exit 1; }; \
 	done; echo "selftest: every bad constraint case was caught"
+
+# Mask layers that ECO 1 changes, counted from final's GDS and its own
+.PHONY: eco-mask-layers
+eco-mask-layers: $(BUILD)/final/ananas_trg.gds
+	@mkdir -p $(BUILD)/reports
+	$(ANTENNA_PYTHON) scripts/gds_layer_diff.py $(ECO_START)/final/ananas_trg.gds $< --map $(PLATFORM_DIR)/sg13g2.map \
+		--out $(BUILD)/reports/mask_layers.txt
 
 # Pin placement of both revisions, made again from a base layout whose pins are placed by region
 PINS_BUILD ?= build/pins

@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] layout_session.tcl]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set variant $::env(VARIANT)
+# ECO 1 changes final's layout in metal only, so it is held to final's targets
+set variant [string map {eco1 final} $::env(VARIANT)]
 
 # Utilization of standard cells and macros over the core
 set cell_area 0

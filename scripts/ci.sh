@@ -99,6 +99,15 @@ if [ "$variant" != final ]; then
         -D variant=final --only design,bench,coverage,mutants -j "$final_threads" --out "$out/signoff_function_final"
 fi
 
+# Apply ECO 1's patch to a copy of the frozen sources, check its model, and run its bench, coverage, mutants
+# and the lock through sign-off beside the other steps
+step eco_sources make eco-sources VARIANT=eco1
+step eco_sources_selftest make eco-sources-selftest
+step eco_model_checks bash -c "cd build/eco1/src && python3 model/test_model.py"
+start_step signoff_function_eco1 signoff_partial "$out/signoff_function_eco1" signoff/ananas_trg.eco1.toml \
+    -D variant=eco1 -D build=build/eco1 --only lock,design,bench,coverage,mutants -j "$final_threads" \
+    --out "$out/signoff_function_eco1"
+
 # Run the bench, coverage, mutants and the lock through sign-off
 step signoff_function signoff_partial "$out/signoff_function" signoff/ananas_trg.toml \
     -D variant=$variant --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff_function"
@@ -130,6 +139,7 @@ step cell_classes_selftest make cell-classes-selftest VARIANT=$variant
 if [ "$variant" != final ]; then
     finish_step signoff_function_final
 fi
+finish_step signoff_function_eco1
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
