@@ -309,6 +309,31 @@ The two revisions differ only inside the block and in what the chip's software s
 
 The cell counts and power come from run record r13. Both counts include 912 spare cells and their ties (the specification, Spare cells). Outline, pins, supply straps and the latency of 32 cycles are the same in both revisions.
 
+ECO 1
+=====
+
+``eco1`` is ``final`` changed after tapeout in metal only, so that a fit of fewer than three used layers is exempt from the quality cut (the specification, Fit quality). Nothing changes at the ports. Outline, pins and pin order, supply straps, cells and their places, fill included, are those of ``final``, and so are the latency of 32 cycles, the throughput, every candidate field, every register's address and reset value, and ``ID``, whose revision bit stays set. The software sees two changes:
+
+- ``QUALITY_MAX`` applies to fits of three or more used layers only. A two-layer fit that passes the layer count and the window is sent whatever its quality, with the quality in bits 7..0.
+- ``CNT_QUALITY`` no longer counts two-layer fits, which ``final`` dropped and counted when their quality was above ``QUALITY_MAX``.
+
+Inside the block a spare flop now holds ``few_layers_e29`` (the specification, ECO 1). It is clocked by ``core_clk`` and reset by the core reset, but it is in no scan chain, so the scan chains, their order and the ``scan_in`` and ``scan_out`` pins are those of ``final``. Test patterns must be made again on ``eco1``'s netlist, because the cut register ``quality_ok`` captures through the new gates.
+
+The hand-off views of ``eco1`` are made as those of the other revisions, by ``make views VARIANT=eco1`` into ``build/eco1/views/``. Only these mask layers differ from ``final``'s GDS, counted by ``make eco-mask-layers VARIANT=eco1`` from the two GDS files (run record r18). A via is one instance of the router's via cell, which draws its cut and the metal around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS layer
+     - Layer
+     - Shapes removed
+     - Shapes added
+     - Vias removed
+     - Vias added
+MASK_TABLE
+
+No other layer, and no cell or SRAM instance, differs.
+
 Checks left out
 ===============
 

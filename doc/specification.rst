@@ -326,7 +326,7 @@ Exemption of two-layer fits in ``eco1``
 
 In ``final`` the cut drops two-layer fits at the chamber edges for a reason that is not their residuals, because their quality shows only the clamp of position or slope. In ``eco1`` a fit with fewer than three used layers is therefore exempt from the cut. Such a crossing, once it has passed the layer count and the window, gives a candidate whatever its quality and ``QUALITY_MAX`` hold, with its quality in bits 7..0 as in ``final``, and ``CNT_QUALITY`` is not incremented for it. A fit with three or more used layers is cut exactly as in ``final``.
 
-The exemption is decided at E29, when the fit-quality stage loads whether fewer than three of the fit's used layers are set, from the same used layers that give the residuals. The cut at E31 reads that value together with the quality and ``QUALITY_MAX``. A crossing can reach the cut only with at least max(2, ``MIN_LAYERS``) used layers, so the exemption applies to fits of exactly two layers, and never while ``MIN_LAYERS`` is 3 or more, because such fits are then dropped for too few layers. A core reset clears the stored value, as it clears the rest of the pipeline, so no crossing in flight across a reset is sent.
+The exemption is decided at E29, when the fit-quality stage loads whether fewer than three of the fit's used layers are set, from the same used layers that give the residuals. The cut at E31 reads that value together with the quality and ``QUALITY_MAX``. A crossing can reach the cut only with at least max(2, ``MIN_LAYERS``) used layers, so the exemption applies to fits of exactly two layers, and never while ``MIN_LAYERS`` is 3 or more, because such fits are then dropped for too few layers. A core reset clears the stored value with the rest of the pipeline. No crossing in flight across a reset is sent, because the reset clears its tokens, and the first crossing after it loads the value at its own E29 before its cut, so the value's reset state is never seen at the ports.
 
 For example, with ``QUALITY_MAX`` at 37, layers 4 and 5 at c = 0 and c = 15 give position 0 after its clamp, slope 120 and quality 135. ``final`` drops that crossing and increments ``CNT_QUALITY``, while ``eco1`` sends it with 135 (0x87) in bits 7..0 and leaves ``CNT_QUALITY`` unchanged. Layers 0 to 6 at c = 1000 and layer 7 at c = 1016 give quality 25, which both revisions drop against a ``QUALITY_MAX`` of 24 and send against 25.
 
@@ -668,9 +668,32 @@ Both revisions carry spare cells for a metal-only change after tapeout, such as 
 
 A group at column C and row R of the grid names its cells ``spare_C_R_KIND_INDEX`` (for example ``spare_4_1_nand1``) and its tie cells ``spare_C_R_tieN``, with nets ``spare_C_R_tieN_net``. Every input is tied low through the group's own ``sg13g2_tielo`` cells, at most eight inputs a tie, and every output is left open. The spares are placed as firm cells, so legalization moves other cells off them, and the gates and ties are marked do-not-touch, so repair and tie sharing leave them alone. The flops are not marked, because the tree builder stops on a do-not-touch register.
 
-The spare flops take neither a clock nor a scan connection. Their clock, reset and scan pins are tied low with the rest, so each flop is held in reset with ``Q`` at 0 and ``Q_N`` at 1, draws no clock power and adds no sink to the clock tree. Both outputs are available, so a register that resets to 1 is built from ``Q_N``. A change that uses one connects its clock, in metal, to a ``core_clk`` leaf net with fewer than eight loads or through the group's spare buffer from a full leaf, because the leaves are built up to the PDK's fanout limit of eight. Its reset goes to a core reset tree net with room in the same way. Its scan enable stays tied low and it stays out of the scan chains, because stitching it in would reorder a chain and change the test patterns. A spare flop used in this way is therefore not scan-tested.
+The spare flops take neither a clock nor a scan connection. Their clock, reset and scan pins are tied low with the rest, so each flop is held in reset with ``Q`` at 0 and ``Q_N`` at 1, draws no clock power and adds no sink to the clock tree. Both outputs are available, so a register that resets to 1 is built from ``Q_N``. A change that uses one connects its clock, in metal, to a ``core_clk`` leaf net with fewer than eight loads, because the leaves are built up to the PDK's fanout limit of eight and a buffer hung on a full leaf would be its ninth load. Among the leaves with room, the one whose clock arrives nearest that of the register that the flop launches into is taken, to keep the hold margin of the new path. Its reset goes to a net of the same core reset tree with fewer than eight loads. Its scan enable stays tied low and it stays out of the scan chains, because stitching it in would need a new chain order and a new chain description for the tester, on top of the new patterns that any functional change needs. A spare flop used in this way is therefore not scan-tested.
 
 An ECO script finds the nearest unused spare of a kind with ``find_spare`` and frees its inputs with ``release_spare``, both in the flow's spare-cell library. The tie cell stays in place, because a metal-only change keeps every cell.
+
+ECO 1
+-----
+
+ECO 1 makes ``eco1`` from ``final``'s routed layout in metal only. The cut register ``quality_ok`` of ``u_quality`` loads ``quality <= QUALITY_MAX`` at E31 through an AND-OR-invert gate whose other input holds the register while ``go_e30`` is low. The change taps the eight ``used_e28`` registers of ``u_fit``, which hold the fit's used layers from E26 to E28, and ``go_e28``, and it adds these spare cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Function
+   * - four full adders, each of two ``xor`` and one ``mux``
+     - count the used layers: the first two add layers 0 to 2 and 3 to 5, the third adds their sums and layer 6, and the fourth adds the three carries
+   * - one ``oai``, one ``inv``, one ``nor``
+     - fewer than three layers, the count being sum 3 + layer 7 + 2 sum 4 + 4 carry 4
+   * - one ``mux`` and one ``flop``
+     - ``few_layers_e29``, loaded at E29 while ``go_e28`` is high and held otherwise, reset to 0
+   * - one ``aoi`` and one ``inv``
+     - the new ``D`` of ``quality_ok``, the old ``D`` OR (``few_layers_e29`` AND ``go_e30``)
+
+Each cell is the nearest free spare of its kind to the cells it joins, so the adders stand in the groups beside ``u_fit``'s copies (columns 6 and 7 of the grid) and the flop, its multiplexer and the last two gates in the group between them and ``quality_ok``. The flop's clock pin takes the ``core_clk`` leaf chosen as in Spare cells, within 500 um, its reset pin a net of ``quality_ok``'s reset tree, and its scan pins stay tied low, so it is in no scan chain. It is therefore not scan-tested, and in a capture cycle it holds what it last loaded, so test patterns must be made again on ``eco1``'s netlist with it as a register outside the chains. The patterns of ``final`` no longer apply, because ``quality_ok`` captures through the new gates.
+
+Only the nets whose pins change are routed again, and the router holds every other net's wires as fixed. Where a held wire blocks a spare's pin, the route ends with violations against it, and that net is routed again as well. The new paths are one cycle long, from the ``used_e28`` registers and ``go_e28`` to the flop and from the flop and ``go_e30`` to ``quality_ok``, and are timed like every other path. No delay cell can be added, so a hold miss on them must be mended with spare buffers or inverter pairs. The test runs of ``eco1`` are listed in the verification description (ECO 1).
 
 Margins
 -------

@@ -133,6 +133,58 @@ CI starts the ``final`` run beside the ``base`` steps and counts it at the end. 
 
 Note that the ``mutants`` verdict near its bar depends on the load. In the side-by-side run the proof of the bypass's constant-bit mutant finished in time and found it equivalent, so a new mutant was drawn and caught, and ``base`` reached 26 of 30. In the run alone that proof was undecided after its minute and the mutant survived.
 
+ECO 1
+=====
+
+``eco1`` is ``final`` with the exemption of two-layer fits (the specification, Fit quality). Its RTL, model, cases and bench are the frozen ones with ``eco/eco1.patch`` applied, in a copy under ``build/eco1/src/`` that ``make eco-sources VARIANT=eco1`` writes. The patched model adds the revision ``eco1``, and ``python3 model/gen_cases.py --revision eco1 --out tests/cases/eco1``, run in the copy, writes every case of ``final`` again under the new rule, with two new cases. The bench cannot tell ``eco1`` from ``final`` by ``ID``, so every run of ``design.eco1.json`` gives ``+case_root=build/eco1/src/tests/cases/eco1/``, which takes the cases from the copy, and ``+eco1``, which turns on the exemption in the bench's own model. Without these plusargs the patched bench behaves as the frozen one. ``make eco-sources-selftest`` shows that a patch that no longer fits the frozen sources stops the copy.
+
+The twelve runs are those of ``final``, with ``exempt`` added to the ``fit`` run and ``exempt_reset`` to the ``resets,test_mode`` run. On the ``final`` RTL with the same plusargs, the runs marked below must fail, which shows that they see the missing exemption.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - Expected outcome
+   * - ``+test=workload``
+     - the ``workload`` case under the ``eco1`` rule (eight-layer fits only, so it equals ``final``), latency and throughput figures
+     - passes on both RTLs
+   * - ``+test=masking,link_errors``
+     - frame checks and words out of place, unchanged from ``final``
+     - passes on both RTLs
+   * - ``+test=bcid_vote``
+     - BCID vote and local BCID, unchanged
+     - passes on both RTLs
+   * - ``+test=stale``
+     - written bits, tags and windows, unchanged
+     - passes on both RTLs
+   * - ``+test=bypass``
+     - write and read of one word at one edge, unchanged
+     - passes on both RTLs
+   * - ``+test=parity,band_map_wait``
+     - band map parity and APB waits, unchanged
+     - passes on both RTLs
+   * - ``+test=fit,exempt``
+     - ``fit`` and ``quality`` under the ``eco1`` rule, where one two-layer fit of quality 2 against ``QUALITY_MAX`` 0 is now sent; ``exempt``: the specification's two-layer clamp (quality 135 sent against 37), a high clamp (121), two-layer fits of quality 0 to 2 against 0, three- and eight-layer fits at and just above 37, 200 and 0, a three-layer clamped line cut at 202, and writes of 200 at E30 and 0 at E31 of a crossing with fits of two and three layers on both sides of W; ``exempt_layers``: ``MIN_LAYERS`` 3, where every two-layer fit is dropped for too few layers, also around a write of 255; ``CNT_CAND``, ``CNT_QUALITY`` and ``CNT_FEW_LAYERS`` and every other register are read against the model
+     - passes on ``eco1``; fails on ``final`` in ``quality`` (missing candidate, ``CNT_CAND`` and ``CNT_QUALITY``) and in ``exempt`` (8 missing candidates, ``CNT_CAND`` 13 for 21, ``CNT_QUALITY`` 18 for 10)
+   * - ``+test=random_1``
+     - random mix under the ``eco1`` rule (``QUALITY_MAX`` stays 255)
+     - passes on both RTLs
+   * - ``+test=random_2``
+     - random mix with ``MIN_LAYERS`` 0, so two-layer fits reach the cut, at ``QUALITY_MAX`` 255
+     - passes on both RTLs
+   * - ``+test=apb``
+     - every register, ``ID`` revision 1, and own traffic with ``QUALITY_MAX`` 120 and ``MIN_LAYERS`` 6
+     - passes on both RTLs
+   * - ``+test=tmr``
+     - injections in mid-traffic on the ``eco1`` ``workload`` case
+     - passes on both RTLs
+   * - ``+test=resets,test_mode,exempt_reset``
+     - resets and test mode as in ``final``; ``exempt_reset``: own crossings of two, three and eight layers with ``MIN_LAYERS`` 2 and ``QUALITY_MAX`` 0, a core reset with two-layer fits in flight (none may be sent), a read of ``QUALITY_MAX`` started in the first APB cycle after the release, which must wait until the APB domain sees the reset end and return 255, the same traffic again after the reset, and then ``MIN_LAYERS`` 3; every candidate is judged by the bench model, the counters are read, and the run fails if no two-layer fit above ``QUALITY_MAX`` was sent before or after the reset
+     - passes on ``eco1``; fails on ``final`` in ``exempt_reset`` with missing candidates
+
+In ``exempt`` a fit of three layers sits on each side of both write edges, with fits of two layers outside them. A write of 200 loaded one edge late, or a write of 0 loaded one edge early, fails on the three-layer fit next to W, while the two-layer fits must be sent whichever value they meet. Copies of the case with W moved by one edge were seen to fail in that way on the ``eco1`` RTL (one missing candidate, ``CNT_CAND`` and ``CNT_QUALITY`` off by one).
+
 Strict antenna check
 ====================
 
