@@ -423,6 +423,12 @@ check-flow-selftest: $(CHECK_DEF)
 		grep "^FAIL $$item:" $$name.log | cut -c 1-200 || { echo "selftest: $$case did not fail on '$$item'"; exit 1; }; \
 	done; echo "selftest: every bad constraint case was caught"
 
+# Picture of the nets that ECO 1 routed again, over the cells around them
+.PHONY: eco-picture
+eco-picture: $(BUILD)/final/ananas_trg.odb
+	PICTURE_DEF=$(BUILD)/reroute/ananas_trg.def PICTURE_PNG=$(BUILD)/final/eco_nets.png PICTURE_RESOLUTION=0.6 \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/eco_picture.tcl
+
 # Mask layers that ECO 1 changes, counted from final's GDS and its own
 .PHONY: eco-mask-layers
 eco-mask-layers: $(BUILD)/final/ananas_trg.gds

@@ -165,14 +165,14 @@ The twelve runs are those of ``final``, with ``exempt`` added to the ``fit`` run
      - band map parity and APB waits, unchanged
      - passes on both RTLs
    * - ``+test=fit,exempt``
-     - ``fit`` and ``quality`` under the ``eco1`` rule, where one two-layer fit of quality 2 against ``QUALITY_MAX`` 0 is now sent; ``exempt``: the specification's two-layer clamp (quality 135 sent against 37), a high clamp (121), two-layer fits of quality 0 to 2 against 0, three- and eight-layer fits at and just above 37, 200 and 0, a three-layer clamped line cut at 202, and writes of 200 at E30 and 0 at E31 of a crossing with fits of two and three layers on both sides of W; ``exempt_layers``: ``MIN_LAYERS`` 3, where every two-layer fit is dropped for too few layers, also around a write of 255; ``CNT_CAND``, ``CNT_QUALITY`` and ``CNT_FEW_LAYERS`` and every other register are read against the model
-     - passes on ``eco1``; fails on ``final`` in ``quality`` (missing candidate, ``CNT_CAND`` and ``CNT_QUALITY``) and in ``exempt`` (8 missing candidates, ``CNT_CAND`` 13 for 21, ``CNT_QUALITY`` 18 for 10)
+     - ``fit`` and ``quality`` under the ``eco1`` rule, where one two-layer fit of quality 2 against ``QUALITY_MAX`` 0 is now sent; ``exempt``: the specification's two-layer clamp (quality 135 sent against 37), a high clamp (121), two-layer fits of quality 0 to 2 against 0, three- and eight-layer fits at and just above 37, 200 and 0, a three-layer clamped line cut at 202, 26 fits above 37 that alternate between two and three layers three cycles apart (both orders and runs of seven) and then four and six cycles apart, and writes of 200 at E30 and 0 at E31 of a crossing with fits of two and three layers on both sides of W; ``exempt_layers``: ``MIN_LAYERS`` 3, where every two-layer fit is dropped for too few layers, also around a write of 255; ``CNT_CAND``, ``CNT_QUALITY`` and ``CNT_FEW_LAYERS`` and every other register are read against the model
+     - passes on ``eco1``; fails on ``final`` in ``quality`` (missing candidate, ``CNT_CAND`` and ``CNT_QUALITY``) and, run alone, in ``exempt`` (missing candidates until the bench stops at 20 errors)
    * - ``+test=random_1``
      - random mix under the ``eco1`` rule (``QUALITY_MAX`` stays 255)
      - passes on both RTLs
    * - ``+test=random_2``
-     - random mix with ``MIN_LAYERS`` 0, so two-layer fits reach the cut, at ``QUALITY_MAX`` 255
-     - passes on both RTLs
+     - the ``eco1`` ``random_2`` case: 170 crafted fits of one to eight layers at random spacing of 3 to 6 cycles, with ``MIN_LAYERS`` 0 and ``QUALITY_MAX`` 20, where a two-layer fit above 20 is followed three cycles later by a wider one 15 times and the reverse 18 times
+     - passes on ``eco1``; fails on ``final`` with missing candidates
    * - ``+test=apb``
      - every register, ``ID`` revision 1, and own traffic with ``QUALITY_MAX`` 120 and ``MIN_LAYERS`` 6
      - passes on both RTLs
@@ -184,6 +184,8 @@ The twelve runs are those of ``final``, with ``exempt`` added to the ``fit`` run
      - passes on ``eco1``; fails on ``final`` in ``exempt_reset`` with missing candidates
 
 In ``exempt`` a fit of three layers sits on each side of both write edges, with fits of two layers outside them. A write of 200 loaded one edge late, or a write of 0 loaded one edge early, fails on the three-layer fit next to W, while the two-layer fits must be sent whichever value they meet. Copies of the case with W moved by one edge were seen to fail in that way on the ``eco1`` RTL (one missing candidate, ``CNT_CAND`` and ``CNT_QUALITY`` off by one).
+
+The layer count that the cut reads is loaded at E29, and a crossing three cycles later replaces the fit's used layers at E29 of the first. A count loaded in every cycle, or one edge late, therefore reaches the cut with the next crossing's layers. Scratch copies of the ``eco1`` RTL with either load fail ``exempt`` run alone (20 errors, a missing candidate for each two-layer fit and an extra one for each three-layer fit followed three cycles later by the other kind, none at four or six cycles), ``random_2`` (20 errors) and ``exempt_reset`` (20 errors), and the ``fit`` run already stops in ``quality``. A load one edge early reads the same used layers as the correct load, which hold from E26 to the next crossing's E26, so every run passes with it and no test can tell it apart.
 
 Strict antenna check
 ====================
