@@ -335,14 +335,17 @@ SIGNOFF_OUT ?= build/signoff/ananas_trg-$(VARIANT)
 SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS ?= $(if $(filter eco1,$(VARIANT)),check-floorplan-final,check-floorplan-place) check-flow-final \
 	check-views antenna-strict $(if $(wildcard tools/checks.mk),scan-sim reset-x)
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 7
 
 # Every revision: build the layouts, base and final side by side and then ECO 1 on final's, and sign them off
-# side by side, each with its own scripts
+# with their own scripts, base and final side by side and then ECO 1, since a run takes up to 16 GB
 signoff:
 	$(MAKE) -j 2 --output-sync=target layout-base layout-final
 	$(MAKE) layout-eco1
-	$(MAKE) -k -j 3 --output-sync=target signoff-base signoff-final signoff-eco1
+	status=0; \
+	$(MAKE) -k -j 2 --output-sync=target signoff-base signoff-final || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	exit $$status
 
 layout-base layout-final layout-eco1: layout-%:
 	$(MAKE) final gds views VARIANT=$* THREADS=$(THREADS)

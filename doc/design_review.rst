@@ -2,7 +2,7 @@
 Ananas-TRG design review
 ==========================
 
-Each row of the table below is a case that failed in a review of the design, its plan or its layouts. It gives the case, its severity, the fix that was made or the reason none was made, and what covers it, which is a bench run (``+test=NAME``), a make target, a sign-off check, a document section or a run record. The rows stand in the order they were found: DR-1 to DR-11 from two reviews of the architecture plan, DR-12 to DR-21 from the review of the channel floorplan (run record r07), R-6 to R-10 from a reading of the release 1.0 layouts, DR-22 to DR-48 from release 1.1, its area recovery and the clock trials after it, and R-11 and R-12 from a reading of release 1.1.
+Each row of the table below is a case that failed in a review of the design, its plan or its layouts. It gives the case, its severity, the fix that was made or the reason none was made, and what covers it, which is a bench run (``+test=NAME``), a make target, a sign-off check, a document section or a run record. The rows stand in the order they were found: DR-1 to DR-11 from two reviews of the architecture plan, DR-12 to DR-21 from the review of the channel floorplan (run record r07), R-6 to R-10 from a reading of the release 1.0 layouts, DR-22 to DR-48 from release 1.1, its area recovery and the clock trials after it, R-11 and R-12 from a reading of release 1.1, and DR-49 to DR-53 from the review of the ECO 1 plan, made on the plan as written into the specification, after trial runs of the ECO script and before the script was committed in its final form.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +288,28 @@ Each row of the table below is a case that failed in a review of the design, its
      - low
      - Each pending row gives its figure, its target, its cause in a sentence or two and the run records of its attempts. The opening says what the table holds, and the rows name their runs.
      - ``signoff/pending``, the opening of this review
+   * - DR-49
+     - The spare flop of ECO 1 stays out of the scan chains with its scan enable tied low. In a capture cycle it holds what it last loaded, and ``quality_ok`` captures through it, so a pattern made on ``final`` that expects ``quality_ok`` to capture 0 after a two-layer count in the last shift sees 1 on a good ``eco1`` die.
+     - high
+     - Not changed in the layout, because the ECO keeps the spare flop out of the chains as the specification's Spare cells section plans. The specification (ECO 1) and the integration notes (ECO 1) say that patterns must be made again on ``eco1``'s netlist with the flop outside the chains, and that the flop is not scan-tested.
+     - the specification, ECO 1; the integration notes, ECO 1
+   * - DR-50
+     - No run checked the load enable of the exemption register. A crossing of two layers followed three cycles later by one of three layers, both above ``QUALITY_MAX``, shows a register that loads in every cycle or one edge late, and the cases had no such pair on purpose.
+     - medium
+     - The ``exempt`` case has 26 such fits, alternating, three cycles apart, with controls four and six cycles apart, and ``eco1``'s ``random_2`` case has 170 fits at random spacing with ``QUALITY_MAX`` 20. Scratch copies of the RTL with either fault fail ``exempt``, ``random_2`` and ``exempt_reset``. A load one edge early reads the same layers and cannot be told apart.
+     - ``+test=fit,exempt``, ``+test=random_2`` of ``eco1``; the verification description, ECO 1
+   * - DR-51
+     - The specification said that the reset of the exemption register keeps crossings in flight across a core reset from being sent. The reset of the pipeline's tokens does that, and the first crossing after a reset loads the register before its own cut, so no port shows the register's reset value and only equivalence checks it.
+     - low
+     - The specification (Exemption of two-layer fits in ``eco1``) gives the right cause. A mutant of that reset is expected to survive.
+     - sign-off ``equiv`` and ``rtl`` of ``eco1``
+   * - DR-52
+     - Sign-off's equivalence pairs registers of the ECO netlist and the patched RTL, and the new register is ``spare_6_2_flop1`` in the layout and ``few_layers_e29`` in the RTL. A check that paired registers by name alone would leave both unmatched.
+     - low
+     - None needed: sign-off's ``equiv`` proved all 6 items with the register under its spare name (run record r18).
+     - sign-off ``equiv`` of ``eco1``
+   * - DR-53
+     - The Spare cells section let a spare flop take its clock through the group's spare buffer from a full ``core_clk`` leaf. The leaves are built up to the PDK's fanout limit of eight, so that buffer would be the leaf's ninth load.
+     - medium
+     - The section allows only a leaf with fewer than eight loads, and takes the one within 500 um whose clock arrives nearest that of the register that the flop launches into. The earliest leaf in reach gave ``quality_ok`` 26 ps of hold at the fast corner in a trial, the chosen one 240 ps.
+     - the specification, Spare cells; run record r18
