@@ -14,6 +14,21 @@ ananas_trg-base,setup_slack_ns,0.216682
 ananas_trg-base,synth_cells,49717
 ananas_trg-base,timed_endpoints,67388
 ananas_trg-base,wire_length_um,4.82706e+06
+ananas_trg-eco1,bench_cycles_per_candidate,3
+ananas_trg-eco1,bench_latency_cycles,32
+ananas_trg-eco1,cell_area_um2,1.30091e+06
+ananas_trg-eco1,core_area_um2,4.81864e+06
+ananas_trg-eco1,die_area_um2,4.91706e+06
+ananas_trg-eco1,excepted_endpoints,22374
+ananas_trg-eco1,exceptions,18
+ananas_trg-eco1,hold_slack_ns,0.071271
+ananas_trg-eco1,max_delays_ns,53.316
+ananas_trg-eco1,period_ns,8.316
+ananas_trg-eco1,power_mw,45.9219
+ananas_trg-eco1,setup_slack_ns,0.483678
+ananas_trg-eco1,synth_cells,52531
+ananas_trg-eco1,timed_endpoints,69791
+ananas_trg-eco1,wire_length_um,5.09089e+06
 ananas_trg-final,bench_cycles_per_candidate,3
 ananas_trg-final,bench_latency_cycles,32
 ananas_trg-final,cell_area_um2,1.30091e+06
