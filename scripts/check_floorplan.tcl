@@ -226,12 +226,15 @@ foreach layer [concat $signal_layers [dict keys $layer_names]] {
     set level [[$tech findLayer $layer] getRoutingLevel]
     if {$level < $lowest || $level > $highest} { lappend outside $layer }
 }
+set decoder [odb::dbWireDecoder]
+set wire_ops [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
-        if {[$shape isVia]} continue
-        set level [[$shape getTechLayer] getRoutingLevel]
-        if {$level > $highest} { lappend outside "[$net getName] on [[$shape getTechLayer] getName]" ; break }
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op ni $wire_ops} continue
+        set level [[$decoder getLayer] getRoutingLevel]
+        if {$level > $highest} { lappend outside "[$net getName] on [[$decoder getLayer] getName]" ; break }
     }
 }
 result "routing layers" [expr {[llength $outside] == 0}] \
