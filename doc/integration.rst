@@ -2,7 +2,7 @@
 Ananas-TRG integration notes
 =================================
 
-These notes are for the team that places three copies of ``ananas_trg`` in the sector trigger chip, one for each chamber region, stacked north to south. They hold for both revisions, ``base`` and ``final``, which have the same outline, pins and latency. The ports, registers and timing budgets are in the interface description (Ananas-TRG interface), and the function in the specification (Ananas-TRG specification). Coordinates are given in micrometres from the die's south-west corner.
+These notes are for the team that places three copies of ``ananas_trg`` in the sector trigger chip, one for each chamber region, stacked north to south. They hold for every revision, ``base``, ``final`` and ``eco1``, which have the same outline, pins and latency. The ports, registers and timing budgets are in the interface description (Ananas-TRG interface), and the function in the specification (Ananas-TRG specification). Coordinates are given in micrometres from the die's south-west corner.
 
 Outline and abutment
 ====================
@@ -330,7 +330,60 @@ The hand-off views of ``eco1`` are made as those of the other revisions, by ``ma
      - Shapes added
      - Vias removed
      - Vias added
-MASK_TABLE
+   * - 8/0
+     - Metal1
+     - 58
+     - 31
+     - 0
+     - 0
+   * - 10/0
+     - Metal2
+     - 158
+     - 245
+     - 0
+     - 0
+   * - 19/0
+     - Via1
+     - 0
+     - 0
+     - 53
+     - 81
+   * - 29/0
+     - Via2
+     - 0
+     - 0
+     - 118
+     - 164
+   * - 30/0
+     - Metal3
+     - 111
+     - 224
+     - 0
+     - 0
+   * - 49/0
+     - Via3
+     - 0
+     - 0
+     - 16
+     - 50
+   * - 50/0
+     - Metal4
+     - 9
+     - 45
+     - 0
+     - 0
+   * - 66/0
+     - Via4
+     - 0
+     - 0
+     - 0
+     - 25
+   * - 67/0
+     - Metal5
+     - 0
+     - 21
+     - 0
+     - 0
 
 No other layer, and no cell or SRAM instance, differs.
 

@@ -187,6 +187,10 @@ In ``exempt`` a fit of three layers sits on each side of both write edges, with 
 
 The layer count that the cut reads is loaded at E29, and a crossing three cycles later replaces the fit's used layers at E29 of the first. A count loaded in every cycle, or one edge late, therefore reaches the cut with the next crossing's layers. Scratch copies of the ``eco1`` RTL with either load fail ``exempt`` run alone (20 errors, a missing candidate for each two-layer fit and an extra one for each three-layer fit followed three cycles later by the other kind, none at four or six cycles), ``random_2`` (20 errors) and ``exempt_reset`` (20 errors), and the ``fit`` run already stops in ``quality``. A load one edge early reads the same used layers as the correct load, which hold from E26 to the next crossing's E26, so every run passes with it and no test can tell it apart.
 
+Sign-off's function checks of ``eco1``, in the whole sign-off of run record r18, gave design 14 of 14 items, bench 16 of 16 (latency 32 cycles, 3.0 cycles a candidate), gatesim 24 of 24 on the synthesized patched RTL and the ECO netlist, coverage of 99.8% of lines (1,079 of 1,081) and 99.7% of branches (338 of 339), and 28 of 30 mutants over all modules and 20 of 20 in control logic. The two survivors are ``u_fetch.aligned_e10`` and the ``test_mode`` bypass of a configuration copy's reset synchronizer, the same as in ``final`` (Known weaknesses). Equivalence proved the ECO netlist equal to the synthesized patched RTL, with the spare flop paired to ``few_layers_e29``, and the ``rtl`` check held it to the patched RTL, 182 of 38,129 compare points resting on random cycles as in ``final``. In CI, the ``eco1`` run of ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` took 890 s at 2 threads beside the other steps, and the whole CI of commit 28b6a1d passed 17 steps in about 15 minutes with 4 threads for ``base`` and 2 each for ``final`` and ``eco1``.
+
+The floorplan check, which the ``eco1`` sign-off runs on the routed layout because ``eco1`` has no placement stage of its own, reads routed wires only there. Its layer check was seen to fail on a copy of ``eco1``'s DEF with one wire moved from Metal5 to TopMetal1 (``routing layers``, ``_0035_ on TopMetal1``).
+
 Strict antenna check
 ====================
 
@@ -265,6 +269,8 @@ The check has these limits:
 
 Known weaknesses
 ================
+
+In ``eco1`` the spare flop that holds ``few_layers_e29`` is in no scan chain, so it is not scan-tested, and no test pattern has been made for ``eco1``. A load of that flop one edge early, at E28, reads the same used layers as the load at E29, so no test can tell the two apart, and a mutant of its reset can show only in equivalence, because the first crossing after a reset loads it before its cut.
 
 The mutants that sign-off draws depend on the RTL. In the draw for the RTL of commit bb9a60e, two mutants survived the first run of the function checks on that RTL and were then caught by a better test (commit 70dbe1b), with the design left alone: a write enable of the written bits stuck high and a slot's set stuck high. The ``stale`` case now fetches group 0 of slots 0 and 3 again 1,024 crossings after its write, where the idle strip port points.
 

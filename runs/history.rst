@@ -48,6 +48,12 @@ Global-route overflow
 
 The overflow was studied before release 1.0 (run records r05 and r07), and the 110 um channels, via-free mouths and centroid regions of run record r07 are in the floorplan. Release 1.1 brought it from 50 and 239 tracks to 37 and 183 on the pinned seed. Run record r15 tried a wider column gap, every SRAM pin register fixed in its channel and thinned gap ends, at the first global route on three seeds. A 40 um gap with thinned ends came nearest, at 14 and 35 tracks on the pinned seed, and was not taken, so nothing in the flow changed. The clock tree of run record r17 left 32 to 861 tracks in its trials.
 
+
+Release 1.2
+===========
+
+Release 1.2 treats ``final``'s layout as taped out and adds ECO 1, the first change after tapeout (run record r18). It exempts fits of fewer than three used layers from the quality cut, made in metal only on 19 of the spare cells that release 1.1 placed. The RTL, model and testbench change is ``eco/eco1.patch``, which make applies to a copy of the frozen sources, so that make still rebuilds ``base`` and ``final`` as before. The ECO is a scripted stage on ``final``'s routed database that routes only the nets whose pins changed, with four nets whose wires blocked the spares' pins, and holds every other wire. Sign-off of ``eco1`` gave SIGNOFF PASS with its frozen check showing a metal-only change, and the four targets of release 1.1 stay open as they were.
+
 Not run
 =======
 

@@ -2,7 +2,7 @@
 Run table
 =========
 
-Each row is a run that decided something. Its record is the file named in the first column. ``signoff.csv`` holds sign-off's figures as ``signoff run ... --record`` wrote them, last in run r13 for both revisions. Timing is at the slow corner with OCV and uncertainty unless the record says otherwise.
+Each row is a run that decided something. Its record is the file named in the first column. ``signoff.csv`` holds sign-off's figures as ``signoff run ... --record`` wrote them, last in run r13 for ``base`` and ``final`` and in run r18 for ``eco1``. Timing is at the slow corner with OCV and uncertainty unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +169,12 @@ Each row is a run that decided something. Its record is the file named in the fi
      - 32 to 861 tracks (routing stage, trials)
      - not run
      - +11,128 to +19,648 over r13 (standard cells, ``final`` of trials d to f)
+   * - r18_eco1
+     - 179e4dd (``eco1`` first signed off at 5375ecc's files, see the record)
+     - ECO 1 on ``final``'s routed layout, whole sign-off of ``eco1`` (PASS, 30 checks); clean ``make signoff`` of all three revisions CLEAN_TABLE
+     - +0.484 (``eco1``)
+     - 0.0
+     - +0.071 (``eco1``, fast)
+     - final's global routes, not run again
+     - 0
+     - 1,300,908 cells, 4,818,636 core, as ``final``
