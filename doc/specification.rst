@@ -691,7 +691,7 @@ ECO 1 makes ``eco1`` from ``final``'s routed layout in metal only. The cut regis
    * - one ``aoi`` and one ``inv``
      - the new ``D`` of ``quality_ok``, the old ``D`` OR (``few_layers_e29`` AND ``go_e30``)
 
-Each cell is the nearest free spare of its kind to the cells it joins, so the adders stand in the groups beside ``u_fit``'s copies (columns 6 and 7 of the grid) and the flop, its multiplexer and the last two gates in the group between them and ``quality_ok``. The flop's clock pin takes the ``core_clk`` leaf chosen as in Spare cells, within 500 um, its reset pin a net of ``quality_ok``'s reset tree, and its scan pins stay tied low, so it is in no scan chain. It is therefore not scan-tested, and in a capture cycle it holds what it last loaded, so test patterns must be made again on ``eco1``'s netlist with it as a register outside the chains. The patterns of ``final`` no longer apply, because ``quality_ok`` captures through the new gates.
+Each cell is the nearest free spare of its kind to the cells it joins, except the fourth adder, which is taken between the third adder and ``go_e28``, toward the flop that its result feeds. The first three adders therefore stand in the groups beside ``u_fit``'s copies (column 7 of the grid), and the fourth adder, the flop, its multiplexer and the last two gates in the groups of column 6, between them and ``quality_ok``. The flop's clock pin takes the ``core_clk`` leaf chosen as in Spare cells, within 500 um, its reset pin a net of ``quality_ok``'s reset tree, and its scan pins stay tied low, so it is in no scan chain. It is therefore not scan-tested, and in a capture cycle it holds what it last loaded, so test patterns must be made again on ``eco1``'s netlist with it as a register outside the chains. The patterns of ``final`` no longer apply, because ``quality_ok`` captures through the new gates.
 
 Only the nets whose pins change are routed again, and the router holds every other net's wires as fixed. Where a held wire blocks a spare's pin, the route ends with violations against it, and that net is routed again as well. The new paths are one cycle long, from the ``used_e28`` registers and ``go_e28`` to the flop and from the flop and ``go_e30`` to ``quality_ok``, and are timed like every other path. No delay cell can be added, so a hold miss on them must be mended with spare buffers or inverter pairs. The test runs of ``eco1`` are listed in the verification description (ECO 1).
 

@@ -7,7 +7,7 @@ What was run
 
 ECO 1 makes the revision ``eco1`` from ``final``'s routed layout in metal only (the specification, ECO 1). ``make final VARIANT=eco1`` read run r13's ``final`` layout, which the same tree rebuilds (its DEF written with sha256 ``bb1fc0e5...``), joined 19 spare cells in metal, and routed again only the nets whose pins changed, with every other net held as fixed special wiring. Of the 46 such nets, the route ended with violations against four held nets that cross the pins of the used spares, so those four were routed again as well, in a third pass. The new wiring was spliced into ``final``'s DEF, whose other lines are unchanged: the splice found 49 nets that differ from ``final``'s and none that it did not take. The patched RTL (``eco/eco1.patch``) was synthesized as the other revisions are.
 
-Sign-off of ``eco1`` at commit 5375ecc's files, run in the working tree on the layout that the same make rules built (``signoff run signoff/ananas_trg.eco1.toml -D variant=eco1 -D build=build/eco1 --record``), gave SIGNOFF PASS with 30 checks passed, and wrote ``eco1``'s figures into ``runs/signoff.csv``. A first run, before the frozen table held the right layers, failed ``frozen`` on the layers it listed and ``record``, which had no row yet, and passed every other check. CLEAN_RUN
+Sign-off of ``eco1`` on the sources of commit 709d75a, run in the working tree on the layout that the same make rules built (``signoff run signoff/ananas_trg.eco1.toml -D variant=eco1 -D build=build/eco1 --record``), gave SIGNOFF PASS with 30 checks passed, and wrote ``eco1``'s figures into ``runs/signoff.csv``. A first run, before the frozen table held the right layers, failed ``frozen`` on the layers it listed and ``record``, which had no row yet, and passed every other check. CLEAN_RUN
 
 .. image:: r18_eco1_nets.png
    :width: 600

@@ -170,7 +170,7 @@ Each row is a run that decided something. Its record is the file named in the fi
      - not run
      - +11,128 to +19,648 over r13 (standard cells, ``final`` of trials d to f)
    * - r18_eco1
-     - 179e4dd (``eco1`` first signed off at 5375ecc's files, see the record)
+     - 179e4dd (``eco1`` first signed off on the sources of 709d75a, see the record)
      - ECO 1 on ``final``'s routed layout, whole sign-off of ``eco1`` (PASS, 30 checks); clean ``make signoff`` of all three revisions CLEAN_TABLE
      - +0.484 (``eco1``)
      - 0.0
