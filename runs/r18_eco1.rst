@@ -7,7 +7,19 @@ What was run
 
 ECO 1 makes the revision ``eco1`` from ``final``'s routed layout in metal only (the specification, ECO 1). ``make final VARIANT=eco1`` read run r13's ``final`` layout, which the same tree rebuilds (its DEF written with sha256 ``bb1fc0e5...``), joined 19 spare cells in metal, and routed again only the nets whose pins changed, with every other net held as fixed special wiring. Of the 46 such nets, the route ended with violations against four held nets that cross the pins of the used spares, so those four were routed again as well, in a third pass. The new wiring was spliced into ``final``'s DEF, whose other lines are unchanged: the splice found 49 nets that differ from ``final``'s and none that it did not take. The patched RTL (``eco/eco1.patch``) was synthesized as the other revisions are.
 
-Sign-off of ``eco1`` on the sources of commit 709d75a, run in the working tree on the layout that the same make rules built (``signoff run signoff/ananas_trg.eco1.toml -D variant=eco1 -D build=build/eco1 --record``), gave SIGNOFF PASS with 30 checks passed, and wrote ``eco1``'s figures into ``runs/signoff.csv``. A first run, before the frozen table held the right layers, failed ``frozen`` on the layers it listed and ``record``, which had no row yet, and passed every other check. CLEAN_RUN
+Sign-off of ``eco1`` on the sources of commit 709d75a, run in the working tree on the layout that the same make rules built (``signoff run signoff/ananas_trg.eco1.toml -D variant=eco1 -D build=build/eco1 --record``), gave SIGNOFF PASS with 30 checks passed, and wrote ``eco1``'s figures into ``runs/signoff.csv``. A first run, before the frozen table held the right layers, failed ``frozen`` on the layers it listed and ``record``, which had no row yet, and passed every other check.
+
+From a clean clone of commit 179e4dd, ``make signoff`` then built ``base`` and ``final`` side by side and ``eco1`` on ``final``'s layout, signed off ``base`` and ``final`` side by side and ``eco1`` after them, and ran the project's own scripts on each. ``make`` exited 0 after 131 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS ananas_trg-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ananas_trg-final: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS ananas_trg-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS  frozen       10 of 10 items passed   (eco1)
+   PASS  record       17 of 17 items passed   (eco1)
+
+Every script passed on all three: the floorplan check (at placement for ``base`` and ``final``, on the routed layout for ``eco1``), the routed constraints and crossings in both modes, the views check (36 items each), the strict antenna check (worst metal ratio 196.5 in ``base`` and 199.8 in ``final`` and ``eco1``, against 200), and the scan shift and four-state reset simulations. The clone had no locked files beside it, so the lock check had nothing to compare there; in the project's own checkout ``signoff lock`` and a ``lock`` run of each configuration passed. The DEFs of all three revisions are byte-identical to those of the working tree's build, and ``base``'s and ``final``'s sign-off figures equal run r13's, so the tree still rebuilds the released layouts. Run r13's DEF was not kept, so that rests on those figures and on the flow files, which are unchanged since commit 101e638 but for the balancing steps that are off. ``make ci`` of commit 93e8b4b passed its 17 steps in 599 s.
 
 .. image:: r18_eco1_nets.png
    :width: 600

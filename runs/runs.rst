@@ -171,7 +171,7 @@ Each row is a run that decided something. Its record is the file named in the fi
      - +11,128 to +19,648 over r13 (standard cells, ``final`` of trials d to f)
    * - r18_eco1
      - 179e4dd (``eco1`` first signed off on the sources of 709d75a, see the record)
-     - ECO 1 on ``final``'s routed layout, whole sign-off of ``eco1`` (PASS, 30 checks); clean ``make signoff`` of all three revisions CLEAN_TABLE
+     - ECO 1 on ``final``'s routed layout, whole sign-off of ``eco1`` (PASS, 30 checks); clean ``make signoff`` of all three revisions at 179e4dd (PASS for each, every project script passed)
      - +0.484 (``eco1``)
      - 0.0
      - +0.071 (``eco1``, fast)
