@@ -185,18 +185,19 @@ module ananas_trg #(
   logic [63:0] word_e9;
 
   band_map u_band_map (
-    .clk      (clk),
-    .rst_n    (core_rst_n),
-    .scan_en  (scan_en),
-    .read_e6  (valid_e6 & found_e6),
-    .tower_e6 (tower_e6),
-    .word_e9  (word_e9),
-    .bm_req   (bm_req),
-    .bm_write (bm_write),
-    .bm_addr  (bm_addr),
-    .bm_wdata (bm_wdata),
-    .bm_ack   (bm_ack),
-    .bm_rdata (bm_rdata)
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .read_e6   (valid_e6 & found_e6),
+    .tower_e6  (tower_e6),
+    .word_e9   (word_e9),
+    .bm_req    (bm_req),
+    .bm_write  (bm_write),
+    .bm_addr   (bm_addr),
+    .bm_wdata  (bm_wdata),
+    .bm_ack    (bm_ack),
+    .bm_rdata  (bm_rdata)
   );
 
   // Fetch sequencer
@@ -260,6 +261,7 @@ module ananas_trg #(
     charge_buffer u_buffer (
       .clk             (clk),
       .rst_n           (core_rst_n),
+      .test_mode       (test_mode),
       .scan_en         (scan_en),
       .strip_valid     (strip_valid[layer]),
       .strip_group     (strip_group[7*layer +: 7]),

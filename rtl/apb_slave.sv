@@ -33,10 +33,16 @@ module apb_slave #(
 
   logic        bus_rst_n;
   logic        core_apb_rst_n;
+  logic        core_test_rst_n;
   logic        request_rst_n;
+  logic        sent_rst_n;
+  logic        req_sent;
   logic        ack_sync;
   logic        access;
   logic        local_access;
+  logic        local_ready;
+  logic        core_ready;
+  logic        done_q;
   logic        core_start;
   logic        core_busy;
   logic        issue;
@@ -70,12 +76,17 @@ module apb_slave #(
 
   assign request_rst_n = bus_rst_n & core_apb_rst_n;
 
+  // Let the core reset clear the handshake's own registers at once only in test mode
+  // In functional mode the registers that only the APB reset clears take nothing that the core reset
+  // clears at once, and learn of that reset through core_in_reset.
+  assign core_test_rst_n = core_apb_rst_n | ~test_mode;
+  assign sent_rst_n = bus_rst_n & core_test_rst_n;
+
   // Synchronize the acknowledge
-  // Only a core reset clears it, so that after an APB reset it still shows an access that the core
-  // is finishing.
+  // An APB reset leaves it, so that it still shows an access that the core is finishing.
   sync_2ff u_ack_sync (
     .clk   (apb_clk),
-    .rst_n (core_apb_rst_n),
+    .rst_n (core_test_rst_n),
     .d     (ack_level),
     .q     (ack_sync)
   );
@@ -89,7 +100,7 @@ module apb_slave #(
   );
 
   // Decode the first access cycle
-  assign access = apb_psel & apb_penable & ~apb_pready & ~core_busy;
+  assign access = apb_psel & apb_penable & ~local_ready & ~done_q & ~core_busy;
   assign local_access = (apb_paddr[11:3] == 9'd0);
   assign core_start = access & ~local_access;
   assign status_clear = access & local_access & apb_pwrite & apb_paddr[2] & apb_pwdata[0];
@@ -115,15 +126,24 @@ module apb_slave #(
   end
 
   // Raise the request once the acknowledge of the last one has fallen, and lower it on the answer
-  // A core reset holds the request low, and the transfer is requested again after it.
-  assign issue = (core_start | core_busy) & ~req_level & ~ack_sync;
-  assign core_done = core_busy & req_level & ack_sync;
+  // A core reset holds the request low at once. The APB side's own record of it, req_sent, is cleared
+  // only once the synchronized core reset shows, and the transfer is requested again after that ends.
+  assign issue = (core_start | core_busy) & ~req_sent & ~ack_sync & ~core_in_reset;
+  assign core_done = core_busy & req_sent & ack_sync;
 
   always_ff @(posedge apb_clk or negedge request_rst_n) begin
     if (!request_rst_n) begin
       req_level <= 1'b0;
     end else begin
       req_level <= issue | (req_level & ~core_done);
+    end
+  end
+
+  always_ff @(posedge apb_clk or negedge sent_rst_n) begin
+    if (!sent_rst_n) begin
+      req_sent <= 1'b0;
+    end else begin
+      req_sent <= ~core_in_reset & (issue | (req_sent & ~core_done));
     end
   end
 
@@ -155,15 +175,30 @@ module apb_slave #(
   assign local_rdata = apb_paddr[2] ? {30'd0, core_in_reset, reset_seen} : ID_VALUE;
 
   // Complete the transfer
+  // The ready of a core-domain transfer is cleared with the request, so that no such transfer completes
+  // once the core reset is asserted. The rest of this domain sees that reset only through core_in_reset,
+  // and done_q stands in for the ready in the access decode.
   always_ff @(posedge apb_clk or negedge bus_rst_n) begin
     if (!bus_rst_n) begin
-      apb_pready  <= 1'b0;
+      local_ready <= 1'b0;
+      done_q      <= 1'b0;
+    end else begin
+      local_ready <= access & local_access;
+      done_q      <= core_done;
+    end
+  end
+
+  always_ff @(posedge apb_clk or negedge request_rst_n) begin
+    if (!request_rst_n) begin
+      core_ready  <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
-      apb_pready  <= (access & local_access) | core_done;
+      core_ready  <= core_done;
       apb_pslverr <= core_done & ack_error;
     end
   end
+
+  assign apb_pready = local_ready | core_ready;
 
   // Gate the read data
   assign load_rdata = ~apb_pwrite & ((access & local_access) | core_done);

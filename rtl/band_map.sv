@@ -3,6 +3,7 @@
 module band_map (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
 
   // Pipeline read
@@ -48,14 +49,17 @@ module band_map (
 
   // Read the map, pipeline first
   sram_sp_256x64 u_sram (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .en      (read_e6 | host_issue),
-    .write   (host_issue & bm_write),
-    .addr    (read_e6 ? tower_e6 : bm_addr),
-    .wdata   (bm_wdata),
-    .rdata   (word_e9)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .en        (read_e6 | host_issue),
+    .host      (host_issue),
+    .write     (bm_write),
+    .host_addr (bm_addr),
+    .read_addr (tower_e6),
+    .wdata     (bm_wdata),
+    .rdata     (word_e9)
   );
 
   assign bm_rdata = word_e9;

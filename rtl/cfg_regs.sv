@@ -174,13 +174,18 @@ module cfg_regs #(
   always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_write <= 1'b0;
-      cmd_word  <= '0;
       cmd_wdata <= '0;
     end else begin
       cmd_write <= req_write;
-      cmd_word  <= req_addr[11:2];
       cmd_wdata <= req_wdata;
     end
+  end
+
+  // Keep the command address through a core reset
+  // The band map's pin registers take it while the reset spreads, so a write under way then can only
+  // reach its own entry.
+  always_ff @(posedge command_clk) begin
+    cmd_word <= req_addr[11:2];
   end
 
   // Decode the command
@@ -461,17 +466,14 @@ module cfg_regs #(
     .gated_clk   (ack_clk)
   );
 
-  always_ff @(posedge ack_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ack_rdata <= '0;
-      ack_error <= 1'b0;
+  // Leave the answer without a clear
+  // The APB side may take it up to the edge at which its synchronizers show a core reset.
+  always_ff @(posedge ack_clk) begin
+    ack_error <= ~mapped;
+    if (state == BAND_MAP) begin
+      ack_rdata <= band_high ? bm_rdata[63:32] : bm_rdata[31:0];
     end else begin
-      ack_error <= ~mapped;
-      if (state == BAND_MAP) begin
-        ack_rdata <= band_high ? bm_rdata[63:32] : bm_rdata[31:0];
-      end else begin
-        ack_rdata <= register_rdata;
-      end
+      ack_rdata <= register_rdata;
     end
   end
 

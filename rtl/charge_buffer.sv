@@ -3,6 +3,7 @@
 module charge_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
 
   // Strip port
@@ -102,16 +103,19 @@ module charge_buffer (
   // Sample the strip port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_valid  <= 1'b0;
-      port_group  <= '0;
-      port_charge <= '0;
-      port_bcid   <= '0;
+      port_valid <= 1'b0;
     end else begin
-      port_valid  <= strip_valid;
-      port_group  <= strip_group;
-      port_charge <= strip_charge;
-      port_bcid   <= strip_bcid;
+      port_valid <= strip_valid;
     end
+  end
+
+  // Keep the strip through a core reset
+  // The SRAM's pin registers take its address and word while the reset spreads, so a write under way
+  // then can only write this strip where it belongs.
+  always_ff @(posedge clk) begin
+    port_group  <= strip_group;
+    port_charge <= strip_charge;
+    port_bcid   <= strip_bcid;
   end
 
   // Check the arrival window
@@ -196,15 +200,16 @@ module charge_buffer (
 
   // Store the strips
   sram_tp_512x32 u_sram (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .wr_en   (accept),
-    .wr_addr (write_address),
-    .wr_data ({port_bcid[9:2], port_charge}),
-    .rd_en   (fetch_enable),
-    .rd_addr (fetch_address),
-    .rd_data (read_word)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .wr_en     (accept),
+    .wr_addr   (write_address),
+    .wr_data   ({port_bcid[9:2], port_charge}),
+    .rd_en     (fetch_enable),
+    .rd_addr   (fetch_address),
+    .rd_data   (read_word)
   );
 
   // Follow each read to its check

@@ -3,6 +3,7 @@
 module sram_tp_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
@@ -12,6 +13,7 @@ module sram_tp_512x32 (
   output logic [31:0] rd_data
 );
 
+  logic        enable_rst_n;
   logic        wr_en_q;
   logic [8:0]  wr_addr_q;
   logic [31:0] wr_data_q;
@@ -19,9 +21,14 @@ module sram_tp_512x32 (
   logic [8:0]  rd_addr_q;
   logic [31:0] dout;
 
-  // Clear the enables at a clock edge, never inside the macro's setup window
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // Clear the enables at a clock edge, never inside the macro's setup window, and at once in test mode
+  assign enable_rst_n = rst_n | ~test_mode;
+
+  always_ff @(posedge clk or negedge enable_rst_n) begin
+    if (!enable_rst_n) begin
+      wr_en_q <= 1'b0;
+      rd_en_q <= 1'b0;
+    end else if (!rst_n) begin
       wr_en_q <= 1'b0;
       rd_en_q <= 1'b0;
     end else begin
