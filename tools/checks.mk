@@ -116,3 +116,39 @@ reset-upset-verilator:
 	awk -v status=$$status '/^(ERROR|FATAL)|FAIL|%Error|%Fatal/ {bad++} /^RESET UPSET PASS$$/ {passed = 1} \
 		END {if (status != 0 || bad || !passed) {print "FAIL reset-upset-verilator: exit " status ", " bad + 0 " error lines"; exit 1} \
 		print "PASS reset-upset-verilator"}' $(UPSET_RUN)/verilator/reset_upset.log
+
+# Core resets against the APB completion and the SRAM writes, at RTL. The bench reads the file list and the RTL
+# under RTL_ROOT, so RTL_ROOT=DIR runs it on another checkout, such as a worktree of an earlier commit.
+CROSS_RUN = $(CHECKS_DIR)/reset-cross
+CROSS_SOURCES = $(CHECKS_MODELS) $(addprefix $(RTL_ROOT)/,$(shell sed -e 's/\#.*//' $(RTL_ROOT)/$(CHECKS_RTL_LIST))) \
+	tb/reset_cross_tb.sv
+
+.PHONY: reset-cross reset-cross-verilator
+reset-cross reset-cross-verilator: SHELL := /bin/bash
+
+reset-cross:
+	@mkdir -p $(CROSS_RUN)
+	@echo "reset-cross: the RTL in $(RTL_ROOT)/$(CHECKS_RTL_LIST) in Poppy, seed $(CHECKS_SEED), run in $(CROSS_RUN)"
+	@printf '%s\n' $(CROSS_SOURCES) > $(CROSS_RUN)/reset_cross.f
+	@start=$$SECONDS; \
+	$(call checks_poppy,$(CROSS_RUN)/reset_cross.f,reset_cross_tb) +seed=$(CHECKS_SEED) > $(CROSS_RUN)/reset_cross.log 2>&1; \
+	status=$$?; grep -v 'warning:' $(CROSS_RUN)/reset_cross.log; \
+	echo "reset-cross: simulated in $$((SECONDS - start)) s"; \
+	awk -v status=$$status '/^(ERROR|FATAL)|FAIL/ {bad++} /^RESET CROSS PASS$$/ {passed = 1} \
+		END {if (status != 0 || bad || !passed) {print "FAIL reset-cross: exit " status ", " bad + 0 " error lines"; exit 1} \
+		print "PASS reset-cross"}' $(CROSS_RUN)/reset_cross.log
+
+# The same bench in Verilator
+reset-cross-verilator:
+	@mkdir -p $(CROSS_RUN)/verilator
+	@echo "reset-cross-verilator: the RTL in $(RTL_ROOT)/$(CHECKS_RTL_LIST) in Verilator, seed $(CHECKS_SEED), run in $(CROSS_RUN)/verilator"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		-Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique --top-module reset_cross_tb \
+		-j $(CHECKS_THREADS) --Mdir $(CROSS_RUN)/verilator/obj -o bench $(CROSS_SOURCES) \
+		> $(CROSS_RUN)/verilator/build.log 2>&1 \
+		|| { grep -m 10 '%Error' $(CROSS_RUN)/verilator/build.log; echo "FAIL reset-cross-verilator: build"; exit 1; }
+	@$(CROSS_RUN)/verilator/obj/bench +seed=$(CHECKS_SEED) > $(CROSS_RUN)/verilator/reset_cross.log 2>&1; \
+	status=$$?; cat $(CROSS_RUN)/verilator/reset_cross.log; \
+	awk -v status=$$status '/^(ERROR|FATAL)|FAIL|%Error|%Fatal/ {bad++} /^RESET CROSS PASS$$/ {passed = 1} \
+		END {if (status != 0 || bad || !passed) {print "FAIL reset-cross-verilator: exit " status ", " bad + 0 " error lines"; exit 1} \
+		print "PASS reset-cross-verilator"}' $(CROSS_RUN)/verilator/reset_cross.log
