@@ -115,6 +115,9 @@ step signoff_function signoff_partial "$out/signoff_function" signoff/ananas_trg
 # Upset the core's reset synchronizer during and between APB transfers
 step reset_upset make reset-upset CHECKS_DIR="$out/checks"
 
+# Reset the core close to the APB completion and to SRAM writes, with the reset's skew modelled
+step reset_cross make reset-cross CHECKS_DIR="$out/checks"
+
 # Build through global placement, with the flow's own checks
 step flow make ci-flow VARIANT=$variant THREADS=$threads
 
