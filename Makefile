@@ -11,6 +11,15 @@ BUILD ?= build/$(VARIANT)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 OPENROAD ?= openroad
 
+# Liberty of the standard cells and SRAMs, named once in the sign-off configuration and read from there by
+# synthesis, the flow and the views
+LIBERTY_ROOT := $(subst $$PDK_ROOT,$(PDK_ROOT),$(shell sed -n 's/^liberty = "\(.*\)"/\1/p' signoff/ananas_trg.toml))
+CELL_LIBERTY := $(LIBERTY_ROOT)/sg13g2_stdcell/lib
+SRAM_LIBERTY := $(LIBERTY_ROOT)/sg13g2_sram/lib
+ifeq ($(wildcard $(CELL_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib),)
+$(error no standard-cell Liberty in '$(CELL_LIBERTY)', from the liberty entry of signoff/ananas_trg.toml)
+endif
+
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/equiv.mk
@@ -45,7 +54,9 @@ SRAM_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 FUNC_SDC := constraints/ananas_trg.func.sdc
 SHIFT_SDC := constraints/ananas_trg.shift.sdc
 LAYOUT_SDC := constraints/ananas_trg.layout.sdc
-FLOW_FILES := flow/setup.tcl flow/settings.tcl flow/lib/flow.tcl $(FUNC_SDC) $(LAYOUT_SDC) \
+LIBERTY_FILES := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(CELL_LIBERTY)/sg13g2_stdcell_$(corner).lib) \
+	$(foreach macro,$(SRAM_MACROS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(SRAM_LIBERTY)/$(macro)_$(corner).lib))
+FLOW_FILES := flow/setup.tcl flow/settings.tcl flow/lib/flow.tcl $(FUNC_SDC) $(LAYOUT_SDC) $(LIBERTY_FILES) \
 	$(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef tools/tools.mk
 stage_key = scripts/stage_key.py $(1) $(2) -- threads=$(THREADS)
 
@@ -56,7 +67,7 @@ extract_run = mkdir -p $(2) && EXTRACT_DEF=$(1) EXTRACT_DIR=$(2) EXTRACT_CORNERS
 	$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(2)/extract.log 2>&1 \
 	|| { tail -n 20 $(2)/extract.log; exit 1; }
 
-export PDK_ROOT THREADS PLATFORM_DIR PLACE_SEED PIN_PLACEMENT
+export PDK_ROOT THREADS PLATFORM_DIR PLACE_SEED PIN_PLACEMENT CELL_LIBERTY SRAM_LIBERTY
 export BUILD_DIR := $(BUILD)
 export LAYOUT_SDC
 export NETLIST := $(BUILD)/synth/ananas_trg.v
@@ -105,7 +116,7 @@ eco-sources-selftest:
 
 # Synthesis
 $(BUILD)/synth/key: $(RTL_LIST) $(if $(filter eco1,$(VARIANT)),$(ECO_SOURCES)/applied) FORCE
-	@$(call stage_key,$@,$(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(TOOL_FILES)) variant=$(VARIANT) \
+	@$(call stage_key,$@,$(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(LIBERTY_FILES) $(TOOL_FILES)) variant=$(VARIANT) \
 		centroid_units=$(CENTROID_UNITS) "synthesis=$(SYNTH_VERSION)"
 
 $(BUILD)/synth/ananas_trg.v: $(BUILD)/synth/key

@@ -1,15 +1,14 @@
 # Ananas-TRG session setup
 
 source [file join [file dirname [info script]] settings.tcl]
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(THREADS)
 
 # Read both corners, standard cells before macros
 define_corners {*}$corners
 foreach corner $corners {
-    read_liberty -corner $corner $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib
+    read_liberty -corner $corner $::env(CELL_LIBERTY)/sg13g2_stdcell_$corner_suffix($corner).lib
     foreach macro [list $sram_2p $sram_1p] {
-        read_liberty -corner $corner $pdk/sg13g2_sram/lib/${macro}_$sram_corner_suffix($corner).lib
+        read_liberty -corner $corner $::env(SRAM_LIBERTY)/${macro}_$sram_corner_suffix($corner).lib
     }
 }
 

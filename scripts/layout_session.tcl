@@ -1,6 +1,5 @@
 # Layout session for checks
 
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source flow/settings.tcl
 
 # Read the views and the layout
@@ -8,9 +7,9 @@ source flow/lib/views.tcl
 foreach file [layout_lefs [list $sram_2p $sram_1p]] {
     read_lef $file
 }
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(CELL_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro [list $sram_2p $sram_1p] {
-    read_liberty $pdk/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty $::env(SRAM_LIBERTY)/${macro}_slow_1p08V_125C.lib
 }
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]

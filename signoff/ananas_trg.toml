@@ -8,6 +8,10 @@ design = "design.$variant.json"
 variant = "base"
 build = "build/base"
 
+# The kit's library folder whose Liberty of the standard cells and SRAMs every step reads, synthesis, the
+# flow and the hand-off views from here too
+liberty = "$PDK_ROOT/ihp-sg13g2/libs.ref"
+
 [files]
 synth = "$build/synth/ananas_trg.v"
 def = "$build/final/ananas_trg.def"
@@ -25,9 +29,27 @@ sdc = ["constraints/ananas_trg.shift.sdc"]
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lib = { slow = "$liberty/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$liberty/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$liberty/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$liberty/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$liberty/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$liberty/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# Corners
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$liberty/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$liberty/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$liberty/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 # Scan
 [[inserted]]
