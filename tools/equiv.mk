@@ -4,8 +4,8 @@ EQUIV_DIR = $(BUILD)/equiv
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 300
 EQUIV_NETLIST ?=
-EQUIV_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+EQUIV_LIBS = $(CELL_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_LIBERTY)/$(macro)_slow_1p08V_125C.lib)
 EQUIV_PARAMETERS = -G FIT_QUALITY=$(FIT_QUALITY) $(if $(CENTROID_UNITS),-G CENTROID_UNITS=$(CENTROID_UNITS))
 EQUIV_PLACED = $(or $(EQUIV_NETLIST),$(BUILD)/gplace/ananas_trg.v)
 

@@ -4,9 +4,9 @@ set pdk $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set out $env(SYNTH_DIR)
 
 # Read the slow corner, standard cells first
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $env(CELL_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $env(SRAM_MACROS) {
-    read_liberty $pdk/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty $env(SRAM_LIBERTY)/${macro}_slow_1p08V_125C.lib
 }
 read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
