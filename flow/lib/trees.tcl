@@ -35,8 +35,25 @@ proc tree_name {net} {
     error "net [$net getName] has no driver"
 }
 
+# Whether a load behind the repair buffers and inverters on a net takes the inverted signal
+proc has_inverted_load {net parity} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind] && [regexp $::repair_cell_names [$inst getName]]} {
+            set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+            if {[has_inverted_load $output [expr {$parity ^ ($kind eq "inv")}]]} { return 1 }
+        } elseif {$parity} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Take out the buffers and inverter pairs that placement hung on a net, and give their loads back to it.
-# A load behind an odd number of inverters would need the inverted signal, which these nets never feed.
+# An inverter that leads to a load of the inverted signal, such as a synchronizer's data input, is kept
+# whole as a load of the net, since repair can take over the inverter that synthesis placed there.
 proc collapse_buffers {net} {
     set pending [list $net 0]
     set loads {}
@@ -47,7 +64,10 @@ proc collapse_buffers {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind] && [regexp $::repair_cell_names [$inst getName]]} {
+            set repair [expr {[regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind] && [regexp $::repair_cell_names [$inst getName]]}]
+            if {$repair && $kind eq "inv" && !$parity && [has_inverted_load [[$inst findITerm Y] getNet] 1]} {
+                lappend loads $iterm
+            } elseif {$repair} {
                 lappend pending [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet] \
                     [expr {$parity ^ ($kind eq "inv")}]
                 lappend cells $inst
