@@ -176,6 +176,21 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0 && $bare == 0 && [llength $long_le
     global_connect
 }
 
+# Rename nets whose names hold an escaped character other than a bracket
+# Repair names a net it splits from the net's own name, and from u_charge[5].u_buffer._2217_ it made
+# u_charge\_5\_.u_buffer._2217__split23681, which OpenSTA's SPEF reader refuses in sign-off.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![regexp {\\[^][]} $name]} continue
+    set base [regsub -all {\\([^][])} $name {\1}]
+    set new $base
+    for {set index 1} {[$block findNet $new] ne "NULL"} {incr index} { set new ${base}_$index }
+    $net rename $new
+    incr renamed
+}
+puts "eco: $renamed nets renamed"
+
 # Write the final layout and netlist
 set antennas [check_antennas -report_file $report_dir/final.antenna.rpt]
 puts "eco: $antennas antenna violations"
