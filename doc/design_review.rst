@@ -2,7 +2,7 @@
 Ananas-TRG design review
 ==========================
 
-Each row of the table below is a case that failed in a review of the design, its plan or its layouts. It gives the case, its severity, the fix that was made or the reason none was made, and what covers it, which is a bench run (``+test=NAME``), a make target, a sign-off check, a document section or a run record. The rows stand in the order they were found: DR-1 to DR-11 from two reviews of the architecture plan, DR-12 to DR-21 from the review of the channel floorplan (run record r07), R-6 to R-10 from a reading of the release 1.0 layouts, DR-22 to DR-48 from release 1.1, its area recovery and the clock trials after it, R-11 and R-12 from a reading of release 1.1, and DR-49 to DR-53 from the review of the ECO 1 plan, made on the plan as written into the specification, after trial runs of the ECO script and before the script was committed in its final form.
+Each row of the table below is a case that failed in a review of the design, its plan or its layouts. It gives the case, its severity, the fix that was made or the reason none was made, and what covers it, which is a bench run (``+test=NAME``), a make target, a sign-off check, a document section or a run record. The rows stand in the order they were found: DR-1 to DR-11 from two reviews of the architecture plan, DR-12 to DR-21 from the review of the channel floorplan (run record r07), R-6 to R-10 from a reading of the release 1.0 layouts, DR-22 to DR-48 from release 1.1, its area recovery and the clock trials after it, R-11 and R-12 from a reading of release 1.1, DR-49 to DR-53 from the review of the ECO 1 plan, made on the plan as written into the specification, after trial runs of the ECO script and before the script was committed in its final form, and DR-54 to DR-56 from release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ Each row of the table below is a case that failed in a review of the design, its
    * - DR-4
      - One upset changes entry 0x63's first group for layer 5 from 20 to 21, and every candidate from that tower misses its hits until the map is reloaded. A core reset during an APB band map write clears the SRAM's pin registers asynchronously inside the macro's setup window.
      - medium
-     - Two parity bits in every band map word, written by the APB path and checked at the fetch. An error drops the candidate, is counted, and keeps the tower for the host. The pin registers have no asynchronous clear, and ``MEN`` drops at a clock edge in reset.
+     - Two parity bits in every band map word, written by the APB path and checked at the fetch. An error drops the candidate, is counted, and keeps the tower for the host. The pin registers have no asynchronous clear, and in functional mode ``MEN`` drops at a clock edge in reset. DR-55 keeps their sources from feeding them a partly cleared write.
      - ``+test=parity``, ``+test=resets``
    * - DR-5
      - The cell table summed to 31,300 before scan, but tie cells for 2,254 SRAM tie-off pins, clock leaf buffers, scan-enable buffers and about 470 SRAM hold delays add at least 1,590 cells.
@@ -313,3 +313,18 @@ Each row of the table below is a case that failed in a review of the design, its
      - medium
      - The section allows only a leaf with fewer than eight loads, and takes the one within 500 um whose clock arrives nearest that of the register that the flop launches into. The earliest leaf in reach gave ``quality_ok`` 26 ps of hold at the fast corner in a trial, the chosen one 240 ps.
      - the specification, Spare cells; run record r18
+   * - DR-54
+     - A core reset 0.3 to 0.6 ns before the ``apb_clk`` edge that takes a read's acknowledge, with the APB domain's copy of the reset arriving 0.7 ns after the core's own, completes a read of ``LAYER_ENABLE`` with ``apb_prdata`` 0 and ``apb_pslverr`` 0 while the core is in reset. The acknowledge word is cleared at once, and the registers that complete the transfer see the reset only later, through the APB domain's reset tree.
+     - high
+     - The ready of a core-domain transfer is a register of its own, cleared at once with the request by the APB domain's copy of the core reset, so no such transfer completes once the reset is asserted. Every register that only the APB reset clears sees the core reset only through the ``STATUS`` synchronizer: a register of the APB domain's own (``req_sent``), cleared at the edge at which ``CORE_IN_RESET`` turns 1, stands in for the request in the completion, and the acknowledge synchronizer and ``req_sent`` take the core reset directly only in test mode. The acknowledge word has no reset.
+     - ``make reset-cross`` (``apb_completion``)
+   * - DR-55
+     - In test mode, with ``scan_en`` and both resets lowered together five core edges into a band map ``HIGH`` write, entry 5 reads 0x10938CB3_D0938CB3 (bits 63 to 0), which no transfer wrote, because the SRAM's enable register is cleared only at the clock edge at which the SRAM samples it. In functional mode a core reset that reaches the command address before an edge and the enable register after it writes entry 0x35 in place of 0xB5, with good parity.
+     - high
+     - The SRAMs' enable registers are cleared at once in test mode. The command address and the strip port's group, charge and BCID registers have no reset, and the band map holds host and pipeline addresses in pin registers of their own, chosen behind them by the register that also allows the write. A cycle that starts while the reset spreads is then a read or the write under way, at its own address.
+     - ``make reset-cross`` (``test_mode_band_map``, ``band_map_late_reset``, ``charge_buffer_late_reset``)
+   * - DR-56
+     - Synthesis and the flow read the PDK's standard-cell Liberty (revision 0.1.4), while sign-off and the hand-off views read the platform's copy (0.1.3), and sign-off the platform's view of the 256x64 SRAM. The two revisions move the worst slack by up to 35 ps, and ``base``'s hold slack at the fast corner was +0.031 ns in sign-off against the flow's margin of 0.02 ns.
+     - medium
+     - One entry of the sign-off configuration (``liberty``) names the Liberty folder that synthesis, the flow, the views and sign-off read, the PDK's own, and its files are inputs of every stage key.
+     - run record r19

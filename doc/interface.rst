@@ -184,15 +184,15 @@ All inputs other than the clocks and resets are sampled at the rising edge of th
 APB transfers
 =============
 
-The slave follows the APB protocol (AMBA APB, version 2.0 with ``PREADY`` and ``PSLVERR``, without ``PPROT`` and ``PSTRB``). Every transfer has at least one wait state. ``ID`` and ``STATUS`` are answered in the APB domain and are available while the core is in reset.
+The slave follows the APB protocol (AMBA APB, version 2.0 with ``PREADY`` and ``PSLVERR``, without ``PPROT`` and ``PSTRB``). Every transfer has at least one wait state. ``ID`` and ``STATUS`` are answered in the APB domain, complete with one wait state and are available while the core is in reset.
 
-A transfer to a core-domain register or to the band map takes a handshake through both clock domains, so its number of wait states depends on the phase and the ratio of the clocks. Count the first core edge that samples the request high as edge 1. The core raises its acknowledge at edge 4 for a register and at edge 8 for the band map. The pipeline reads the band map only for crossings with a tower, and such a read delays a band map access by one core cycle when it falls in the cycle in which the access would start in the SRAM. A band map access beside crossings without a tower therefore takes exactly as long as with the pipeline idle.
+A transfer to a core-domain register or to the band map takes a handshake through both clock domains, so its number of wait states depends on the phase and the ratio of the clocks. Count the first core edge that samples the request high as edge 1. The core raises its acknowledge at edge 4 for a register and at edge 8 for the band map. A write of ``LOW`` loads only the staging register and is timed as a register access. A read of either half and a write of ``HIGH`` are band map accesses. ``apb_pready`` rises at the third rising edge of ``apb_clk`` after the core edge that raises the acknowledge, so a register access has four or five wait states at the functional periods. The pipeline reads the band map only for crossings with a tower, and such a read delays a band map access by one core cycle when it falls in the cycle in which the access would start in the SRAM. A band map access beside crossings without a tower therefore takes exactly as long as with the pipeline idle.
 
 At the functional periods, a band map access that finds the previous acknowledge low has six wait states at every phase of the clocks, with or without a pipeline read in its way. Note that with the read in its way the acknowledge can rise as little as 0.16 ns before the ``apb_clk`` edge that samples it, so a ``clk`` period about 0.2% longer can add a wait state. At other ratios, for example with ``apb_clk`` at 30 MHz, that pipeline read can add a wait state. A transfer that follows another core-domain transfer at once waits a few cycles more, because the previous acknowledge must fall first.
 
 A write to a core-domain register other than the band map takes effect at core edge W. The APB slave raises its request at the rising edge of ``apb_clk`` that samples the transfer's first access cycle (``apb_psel`` and ``apb_penable`` high), or later if the acknowledge of the previous transfer is still seen high then. W is the fourth rising edge of ``clk`` after that edge of ``apb_clk``, and it is also the edge that raises the core's acknowledge. This holds in simulation with clock edges that never coincide. In silicon the request's synchronizer can take one more ``clk`` edge when the two clock edges fall close together, so W may then be one edge later.
 
-An access to an address that is not in the map completes with ``apb_pslverr`` high, and a read of it returns zero. Addresses are decoded in the core domain, so such an access waits during a core reset like any access other than ``ID`` and ``STATUS``. Outside a read's completion ``apb_prdata`` keeps the last data read, and ``apb_pslverr`` is low. A write to a read-only register is ignored without an error, and a read of ``TMR_INJECT`` returns zero.
+An access to an address that is not in the map completes with ``apb_pslverr`` high, and a read of it returns zero. Addresses are decoded in the core domain, so such an access waits during a core reset like any access other than ``ID`` and ``STATUS``. Outside a read's completion ``apb_prdata`` keeps the last data read, and ``apb_pslverr`` is low. An APB reset clears ``apb_prdata`` to zero. A write to a read-only register is ignored without an error, and a read of ``TMR_INJECT`` returns zero.
 
 Registers
 =========
@@ -216,7 +216,7 @@ Counters are 16 bits wide, saturate at 65,535, and are cleared by writing any va
      - ``STATUS``
      - mixed
      - 0
-     - bit 0 ``CORE_RESET_SEEN``, set while the core reset is asserted, cleared by writing 1; bit 1 ``CORE_IN_RESET``, read only
+     - bit 0 ``CORE_RESET_SEEN``, set while the core reset is asserted, starting one ``apb_clk`` cycle after ``CORE_IN_RESET`` first reads 1, and cleared by writing 1; bit 1 ``CORE_IN_RESET``, read only
    * - 0x008
      - ``CONTROL``
      - RW
@@ -337,13 +337,13 @@ Where requests meet
    * - An APB band map write and a crossing that reads the same entry
      - a write that has completed (``apb_pready`` high) before E0 of the crossing is seen by it, one that starts after E0 is not, and in between the order is free
    * - An APB configuration write and the pipeline using that register
-     - the new value takes effect at core edge W (see APB transfers), and each stage reads the register when it acts, so a crossing in flight during the write may see the old value in one stage and the new value in a later one
+     - the new value takes effect at core edge W (see APB transfers), and each stage reads the register at its own edge of the crossing, with the value that the register holds after the edge before, so a crossing in flight during the write may see the old value in one stage and the new value in a later one. The registers are read at these edges: ``LAYER_ENABLE`` at E1 for the layer checks and at E2 for ``CNT_MASKED``, ``STRIP_ENABLE`` and ``MIN_CHARGE`` at E17 for layers 0 to 3 and at E18 for layers 4 to 7, ``MIN_LAYERS`` at E21, ``IP_SCALE`` and ``WINDOW`` at E29, and ``QUALITY_MAX`` at E31
    * - An APB write to ``QUALITY_MAX`` and the crossings in flight (``final`` and ``eco1``)
-     - a crossing whose word 2 is sampled at edge W - 30 or later is cut against the new value, and an earlier crossing against the old one, because the cut reads the register at its E31; in ``eco1`` a fit of two layers in flight is sent whichever value it meets, because its exemption, loaded at its E29, does not depend on the register
+     - a crossing whose word 2 is sampled at edge W - 30 or later is cut against the new value, and an earlier crossing against the old one; in ``eco1`` a fit of two layers in flight is sent whichever value it meets, because its exemption, loaded at its E29, does not depend on the register
    * - A counter event and an APB write that clears the counter, at the same core edge
      - the clear wins and the event is lost, and because of the clock crossing the order is free as seen from APB
    * - ``TMR_INJECT`` and any other write
-     - the injected copies hold their reset values for exactly one core cycle, so ``CNT_TMR`` counts 1 for each injection that changes a register's value
+     - the injected copies hold their reset values for exactly one core cycle, so an injection of one or two copies counts 1 in ``CNT_TMR`` when any TMR register held a value other than its reset value, and an injection of all three copies, which leaves the copies in agreement, counts nothing
    * - A core reset during traffic
      - see the specification's section on resets; no candidate is sent for a crossing whose E0 lies before the core leaves reset
    * - A transfer to the core domain or the band map and a core reset

@@ -6,7 +6,7 @@ Ananas-TRG is the segment trigger of one chamber region of a muon endcap sector.
 
 The block is one flat level, ``ananas_trg``, on IHP SG13G2 with nine of the PDK's SRAMs. It runs on a 120.24 MHz core clock, three cycles for each 40.08 MHz bunch crossing, and answers every crossing a fixed 32 cycles after its last pad word. Two revisions are built from one tree: ``base``, whose fit-quality field is zero, and ``final``, which adds the fit-quality word and its cut. The revisions have the same outline, pins and latency. A third revision, ``eco1``, is ``final`` changed in metal only after tapeout, so that fits of two layers are exempt from the quality cut (see Fit quality and ECO 1).
 
-Ports and registers are listed in the interface description (Ananas-TRG interface). This document defines what the block computes and when, bit for bit, so that a model and a testbench can be written from it. The RTL was frozen at commit f418ec8, and from then on a change to it needs a reason from a report, a review finding or a failing test. It changed once since then, at commit bb9a60e, for the review findings DR-10 and DR-11.
+Ports and registers are listed in the interface description (Ananas-TRG interface). This document defines what the block computes and when, bit for bit, so that a model and a testbench can be written from it. The RTL was frozen at commit f418ec8, and from then on a change to it needs a reason from a report, a review finding or a failing test. It changed at commit bb9a60e for the review findings DR-10 and DR-11, and at commit 0c4c86d for DR-54 and DR-55.
 
 Clocks, resets and modes
 ========================
@@ -187,7 +187,7 @@ A layer passes when all of the following hold, and is masked otherwise:
 
 The crossing's BCID is decided by vote among the passing layers. Each passing layer scores the number of passing layers, itself included, that carry the same BCID. The BCID of the layer with the highest score is taken, and a tie goes to the lowest-numbered layer. A passing layer whose BCID differs from the crossing's is masked too. A layer that is masked contributes no pad hits. When no layer passes, the crossing has no BCID. It then finds no tower and sends no candidate, but it still advances the local BCID and, once that is locked, has a fetch slot that clears a buffer slot (see Local BCID).
 
-``CNT_MASKED`` counts crossings in which at least one enabled layer was masked, crossings without a BCID included.
+``CNT_MASKED`` counts crossings in which at least one enabled layer was masked, crossings without a BCID included. With no layer enabled, no crossing is counted.
 
 Towers and majority
 ===================
@@ -364,23 +364,27 @@ Configuration and control
 
 The configuration registers that steer the trigger are triplicated. Each copy takes the core reset through its own synchronizer, and a voter gives the majority of the three copies to the logic. In every cycle each copy is loaded with the voted value, or with the written value on an APB write, so a copy that an upset has changed is restored at the next edge. ``CNT_TMR`` counts the cycles in which the copies of any register disagree. Writing ``TMR_INJECT`` loads the chosen copies with their reset values for one cycle, which is how the voting can be tested from outside. With two copies chosen, the voted value itself returns to the reset value, and the write-back then loads it into the third copy.
 
-APB transfers reach the core domain through a four-phase handshake. The APB slave loads the request word (direction, address and write data) and then raises the request. The core domain, on seeing the synchronized request high, takes the request word, performs the access, loads the acknowledge word (read data and error) and raises the acknowledge. The APB slave, on seeing the synchronized acknowledge high, takes the acknowledge word, completes the transfer with ``apb_pready`` and lowers the request, and the core domain then lowers the acknowledge, which it also keeps low while it sees the request low. The APB slave raises a new request only while the synchronized acknowledge is low. Both words are held from the edge that raises their request or acknowledge until that signal has fallen again, so each is at least two cycles of the receiving clock older than the synchronized signal that qualifies it. An access to a core-domain register or to the band map waits, with ``apb_pready`` low, until the core domain has performed it. Band map accesses by APB are made in cycles in which the pipeline does not read the band map, and the pipeline read always has priority.
+APB transfers reach the core domain through a four-phase handshake. The APB slave loads the request word (direction, address and write data) and then raises the request. The core domain, on seeing the synchronized request high, takes the request word, performs the access, loads the acknowledge word (read data and error) and raises the acknowledge. The APB slave, on seeing the synchronized acknowledge high, takes the acknowledge word, completes the transfer with ``apb_pready`` and lowers the request, and the core domain then lowers the acknowledge, which it also keeps low while it sees the request low. The APB slave raises a new request only while the synchronized acknowledge is low. The request word is held from the edge that raises the request until the request has fallen again, and the acknowledge word from the edge that raises the acknowledge until the core domain performs the next access, so each is at least two cycles of the receiving clock older than the synchronized signal that qualifies it. The acknowledge word has no reset, so a core reset never changes it while the APB slave may still take it. An access to a core-domain register or to the band map waits, with ``apb_pready`` low, until the core domain has performed it. Band map accesses by APB are made in cycles in which the pipeline does not read the band map, and the pipeline read always has priority.
 
 Resets
 ======
 
-A core reset alone clears the pipeline, the counters, the written bits, the local BCID and the configuration (to reset values), and holds ``cand_valid`` low. Pad words and strips sampled during the reset are ignored. The SRAM contents are kept, but every charge buffer word reads as zero until it is written again, because its written bit is cleared. The core side of the handshake is cleared with the rest of the core domain, so its acknowledge falls.
+A core reset alone clears the pipeline, the counters, the written bits, the local BCID and the configuration (to reset values), and holds ``cand_valid`` low. Pad words and strips sampled during the reset are ignored. The SRAM contents are kept, but every charge buffer word reads as zero until it is written again, because its written bit is cleared. The core side of the handshake is cleared with the rest of the core domain, so its acknowledge falls, but the acknowledge word keeps its value.
 
-The APB domain keeps running. It takes the core domain's synchronized reset, not the ``rst_n`` pin, through a reset synchronizer of its own, which asserts with the core reset and releases two ``apb_clk`` edges after it ends. A core reset from any cause, ``rst_n`` or an upset in the core's reset synchronizer, is therefore seen in the APB domain, however short it is. Note that such an upset resets everything that the core reset clears except the configuration, because each copy of the triplicated registers takes ``rst_n`` through a synchronizer of its own. While it is asserted, the request is held low, ``STATUS.CORE_RESET_SEEN`` is set and ``STATUS.CORE_IN_RESET`` reads 1, and every transfer to the core domain or the band map waits with ``apb_pready`` low. After it ends, and once the synchronized acknowledge is low, the request is raised again. A transfer that was in progress (``apb_pready`` not yet high) when the core reset was asserted is therefore made once after the reset ends, whether or not the core had performed it before the reset, and completes only then. A transfer that had completed before the reset is not made again. Note that a band map ``HIGH`` write made again after a core reset writes the staging register's reset value as the low half, with parity computed over it and not inverted, because ``CONTROL`` is cleared too, so you must reload that entry, as you must reload the configuration after any core reset.
+No SRAM cycle starts with pins that a core reset has partly cleared. The SRAMs' pin registers have no reset, so no pin changes inside the macro's setup window, and in functional mode each enable register drops at the first clock edge at which it sees the reset. The registers that give a write its address, the command address for the band map and the strip port's group, charge and BCID registers for the charge buffers, have no reset either. A cycle that starts while the reset spreads through the block is therefore either a read or the write that was under way, at its own address, and every other band map entry and charge buffer word keeps its content. The band map holds the host and pipeline addresses in pin registers of their own and chooses between them behind the registers, by the one register that also allows the write. Note that the data of a band map write under way can be partly cleared, so you must reload that entry (see below).
+
+The first crossing with a BCID after a core reset locks the local BCID and gives no candidate. Strips are written from its clear edge (E14) on. With crossings three cycles apart, the next three crossings therefore keep only the strips sampled from their E9, E6 and E3 on, and the fourth after it is the first whose whole arrival window is open.
+
+The APB domain keeps running. It takes the core domain's synchronized reset, not the ``rst_n`` pin, through a reset synchronizer of its own, which asserts with the core reset and releases two ``apb_clk`` edges after it ends. A core reset from any cause, ``rst_n`` or an upset in the core's reset synchronizer, is therefore seen in the APB domain, however short it is. Note that such an upset resets everything that the core reset clears except the configuration, because each copy of the triplicated registers takes ``rst_n`` through a synchronizer of its own. The request, and the ready of a transfer to the core domain or the band map, fall at once with this reset. The rest of the APB slave sees the reset only through a two-stage synchronizer, whose output ``STATUS.CORE_IN_RESET`` reads 1 from the second or third ``apb_clk`` edge after the reset is asserted until two edges after the APB domain's copy of it ends, and ``STATUS.CORE_RESET_SEEN`` is set. A transfer to the core domain or the band map that has not completed when the reset is asserted waits with ``apb_pready`` low, and once ``CORE_IN_RESET`` reads 0 and the synchronized acknowledge is low, the request is raised again. Such a transfer is therefore made once after the reset ends, whether or not the core had performed it before the reset, and completes only then. A transfer that had completed is not made again. Note that ``apb_pready`` can rise at the edge after the reset is asserted and fall again before the next one, and that a transfer whose ``apb_pready`` was already high when the reset came completes only if it is still high at the next rising edge of ``apb_clk``, and is otherwise made again after the reset too. Note that a band map ``HIGH`` write made again after a core reset writes the staging register's reset value as the low half, with parity computed over it and not inverted, because ``CONTROL`` is cleared too, so you must reload that entry, as you must reload the configuration after any core reset.
 
 An APB reset alone returns the APB slave to idle, lowers the request and clears ``STATUS``. While it is asserted, no transfer is accepted. The core keeps running with its configuration and finishes an access that it has taken, but raises its acknowledge only while it still sees the request. An acknowledge that arrived late would otherwise answer the first transfer after the APB reset with the abandoned transfer's data. A transfer that was in progress when the APB reset was asserted is abandoned, and a write of that transfer may or may not have taken effect. The first transfer after the APB reset waits until the synchronized acknowledge is low.
 
 Resets in test mode
 -------------------
 
-In test mode, with ``test_mode`` high and ``scan_en`` low as in a capture cycle, ``rst_n`` and ``apb_rst_n`` act directly on every register of their domain, past the reset synchronizers and whatever state those hold. This includes the three copies of the configuration registers and the registers of the APB domain that take the core reset. A reset takes effect at once, also when no clock edge falls inside it, for example while the clock is stopped. The domain leaves reset as the reset input rises, so inputs sampled at edge 1 are accepted.
+In test mode, with ``test_mode`` high and ``scan_en`` low as in a capture cycle, ``rst_n`` and ``apb_rst_n`` act directly on every register of their domain that has a reset, past the reset synchronizers and whatever state those hold. This includes the three copies of the configuration registers, the registers of the APB domain that take the core reset, and the SRAMs' enable registers, so no SRAM cycle starts while ``rst_n`` is low. A reset takes effect at once, also when no clock edge falls inside it, for example while the clock is stopped. The domain leaves reset as the reset input rises, so inputs sampled at edge 1 are accepted.
 
-A core reset otherwise has the outcome described above. ``cand_valid`` and ``cand_data`` are zero from the moment ``rst_n`` falls, and no state of a crossing that was in flight reaches the outputs after the clock restarts. The first crossing with a BCID after the reset locks the local BCID, so candidates resume with the next one. A transfer to the core domain or the band map waits while ``rst_n`` is low and is then made once, whether or not the core performed it before the reset.
+A core reset otherwise has the outcome described above. ``cand_valid`` and ``cand_data`` are zero from the moment ``rst_n`` falls, and no state of a crossing that was in flight reaches the outputs after the clock restarts. A transfer to the core domain or the band map waits while ``rst_n`` is low and is then made once, whether or not the core performed it before the reset.
 
 ``STATUS`` takes ``rst_n`` through its two-stage synchronizer in test mode too, so ``CORE_RESET_SEEN`` records a core reset only if ``rst_n`` is low at a rising edge of ``apb_clk``. An APB reset clears both ``STATUS`` bits at once. If ``rst_n`` stays high from the APB reset on, ``STATUS`` reads zero in every transfer after it, also in one whose setup phase is sampled at edge 1.
 
@@ -568,7 +572,7 @@ The routed layouts of runs r10 (``base``) and r11 (``final``) give, at the slow 
      - 133
      - 67
 
-The skew target, ``base``'s mean latency and the single-load buffers are not met, and they stand in ``signoff/pending``. The spread comes from the registers behind clock gates and from the tree builder's leaves in the channels, which it balances against the rest only coarsely; a balance struck before routing does not survive it (run record r12), and one struck on the routed layout moves again when the changed nets are routed (run record r14). A copy of each clock gate for each group of its registers within 400 um, placed at the group, took the weak gates' long first wires out of the tree and brought 11,032 of ``base``'s 11,268 registers within 0.20 ns of each other, but the builder's own tree then swung by up to 0.7 ns of mean latency between trials, and no trial met the skew target with the scan-enable tree, hold and utilization targets, so the copies are not in the flow (run record r16). A tree that the flow builds itself, level by level from the registers up with each clock gate's branch standing in for a level, and sized from the top down so that each branch's registers arrive on average at the mean, met ``base``'s mean latency and held no single-load buffer beyond one or two that the ECO stage or the band map's SRAM lead added, but left 23 of ``base``'s registers up to 0.21 ns outside a 0.30 ns window, and its buffers put ``final`` over 54% utilization, so it is not in the flow either (run record r17).
+The skew target and the single-load buffers are not met, and they stand in ``signoff/pending``. ``base``'s mean latency met its target in run r19 (1.819 ns). The spread comes from the registers behind clock gates and from the tree builder's leaves in the channels, which it balances against the rest only coarsely; a balance struck before routing does not survive it (run record r12), and one struck on the routed layout moves again when the changed nets are routed (run record r14). A copy of each clock gate for each group of its registers within 400 um, placed at the group, took the weak gates' long first wires out of the tree and brought 11,032 of ``base``'s 11,268 registers within 0.20 ns of each other, but the builder's own tree then swung by up to 0.7 ns of mean latency between trials, and no trial met the skew target with the scan-enable tree, hold and utilization targets, so the copies are not in the flow (run record r16). A tree that the flow builds itself, level by level from the registers up with each clock gate's branch standing in for a level, and sized from the top down so that each branch's registers arrive on average at the mean, met ``base``'s mean latency and held no single-load buffer beyond one or two that the ECO stage or the band map's SRAM lead added, but left 23 of ``base``'s registers up to 0.21 ns outside a 0.30 ns window, and its buffers put ``final`` over 54% utilization, so it is not in the flow either (run record r17).
 
 Reset and scan-enable trees
 ---------------------------
@@ -626,6 +630,8 @@ The trees of runs r10 and r11, with the worst delay from each tree's first buffe
      - 0.649 to 0.665
 
 After the clock tree, 75 loads of the scan-enable tree and 21 of the core reset (55 and 25 in ``final``) were moved to a nearer leaf.
+
+In run r19, whose placement follows the RTL of release 1.3, the core reset reaches every load within 2.859 ns in ``base`` and 2.818 ns in ``final``, and ``scan_en`` within 2.766 ns in ``base`` and 3.063 ns in ``final``, 63 ps over the target, which stands in ``signoff/pending``.
 
 Spare cells
 -----------

@@ -57,7 +57,35 @@ The bench keeps its own model of the charge buffers and the local BCID, written 
 Reset upsets
 ============
 
-``tb/reset_upset_tb.sv`` (``make reset-upset``, in CI) reaches inside the design, which the sign-off bench must not. It forces the core's synchronized reset ``core_rst_n`` low for one core cycle, as an upset of the core's reset synchronizer would, with the bus idle after an odd number of transfers and at every cycle of a register write, a band map ``HIGH`` write and a read. It checks that no transfer hangs or is repeated, that an interrupted transfer is made once after the reset, that ``STATUS.CORE_RESET_SEEN`` is set, and that later transfers work (DR-11). On the RTL of commit aec7ee0 it fails with 53 error lines: the status bit is never set, four transfers hang, and interrupted writes and reads give wrong values. It passes on commit bb9a60e for seeds 1 to 5, with 39 of 41 upsets during a transfer.
+``tb/reset_upset_tb.sv`` (``make reset-upset``, in CI) reaches inside the design, which the sign-off bench must not. It forces the core's synchronized reset ``core_rst_n`` low for one core cycle, as an upset of the core's reset synchronizer would, with the bus idle after an odd number of transfers and at every cycle of a register write, a band map ``HIGH`` write and a read. It checks that no transfer hangs or is repeated, that an interrupted transfer is made once after the reset, that ``STATUS.CORE_RESET_SEEN`` is set, and that later transfers work (DR-11). On the RTL of commit aec7ee0 it fails with 53 error lines: the status bit is never set, four transfers hang, and interrupted writes and reads give wrong values. It passes on commit 0c4c86d for seeds 1 to 5, with 37 of 39 upsets during a transfer for seed 1.
+
+Reset crossings
+===============
+
+``tb/reset_cross_tb.sv`` (``make reset-cross``, in CI) models a core reset that reaches one part of the design later than another, as the reset trees of a layout can, and also reaches inside the design. Its four tests, each swept over the reset's time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Case
+     - Check
+   * - ``apb_completion``
+     - functional mode, a read of ``LAYER_ENABLE`` (0x5A written before) and of an unmapped address, with ``rst_n`` falling 0.1 to 60 ns before the ``apb_clk`` edge that completes the read undisturbed, and the APB domain's copy of the core reset held 0, 0.7 or 2 ns behind it
+     - one completion, with 0x5A or 0xFF (``apb_pslverr`` 1 for the unmapped address), no hang, and ``LAYER_ENABLE`` and ``ID`` right afterwards
+   * - ``test_mode_band_map``
+     - test mode, ``scan_en`` and both resets lowered together 0 to 13 core edges into a band map ``HIGH`` write, and after 96 shifts at 40 ns with every input random
+     - the band map and every charge buffer word, peeked in the SRAM models, and the loaded entries read over APB, unchanged
+   * - ``band_map_late_reset``
+     - functional mode, a ``HIGH`` write of entry 0xB5, the core reset at 100 times in 0.25 ns steps around the edge at which the band map's pin registers take it, with the command address, or the configuration's outputs to the band map, taking the reset 0.5 to 3 ns before the rest of the core
+     - no entry other than 0xB5 changed
+   * - ``charge_buffer_late_reset``
+     - functional mode, strips on all eight layers in every cycle, the core reset at 34 times around a core edge, with the strip port's group registers or its valid register taking the reset 0.5 to 3 ns before or after the rest
+     - no charge buffer word changed except to the word of a strip sampled in the three cycles before the reset
+
+On the RTL of commit 7b5dabc all four fail: the read completes with 0x00000000 and ``apb_pslverr`` 0 at 0.1 to 0.6 ns with 0.7 ns of skew, entry 5 reads 0x10938CB3_D0938CB3 at five edges, entry 0xB5's write lands in 0x35, and group 0 of a cleared address is written in every charge buffer. On commit 0c4c86d the bench passes for seeds 1 to 5, in about 12 s. It runs in Verilator too (``make reset-cross-verilator``).
+
+The simulator joins a module's input port to the net that drives it, so a force on one module's reset port forces the whole core reset. The bench therefore models a late reset by holding the whole core reset net and setting the registers that take it early to their reset values itself. On the mended RTL the address-first models clear nothing, because those registers have no reset, so they show the fault only on the earlier RTL. A random shift ends with a band map write pending in about one of 40 to 50 shifts, so the random part caught the earlier RTL in one to two shifts a seed, and only by the peek into the SRAM model. The ``apb_completion`` outcome of a read answered before the reset is not reached on the mended RTL, where every swept read is made again. Each test uses one clock phase.
 
 Clock-domain crossings
 ======================
@@ -272,6 +300,8 @@ Known weaknesses
 
 In ``eco1`` the spare flop that holds ``few_layers_e29`` is in no scan chain, so it is not scan-tested, and no test pattern has been made for ``eco1``. A load of that flop one edge early, at E28, reads the same used layers as the load at E29, so no test can tell the two apart, and a mutant of its reset can show only in equivalence, because the first crossing after a reset loads it before its cut.
 
+In the draw for the RTL of commit 0c4c86d, two new mutants in control logic survive the sign-off bench, which stays as it is, in all three revisions: ``apb_pslverr`` without its reset and the band map SRAM's enable register stuck at 1. Each is caught by a better test in the reset crossing bench (commit 32f4458), shown on a mutated copy of the RTL: the first by its check that ``apb_pslverr`` is low while ``apb_pready`` is low, 3 ns after a core reset asserted in the cycles around an error read's completion (``apb_completion``), the second by ``test_mode_band_map``, whose entry 5 is written at the first edge after ``scan_en`` falls. That bench is not one that sign-off's mutants run, so they still count as survivors there. A form of the second mutant that still clears the enable in reset only adds SRAM reads whose words are never used, and no test written from the documents can tell it apart.
+
 The mutants that sign-off draws depend on the RTL. In the draw for the RTL of commit bb9a60e, two mutants survived the first run of the function checks on that RTL and were then caught by a better test (commit 70dbe1b), with the design left alone: a write enable of the written bits stuck high and a slot's set stuck high. The ``stale`` case now fetches group 0 of slots 0 and 3 again 1,024 crossings after its write, where the idle strip port points.
 
 Six mutants survived the function checks of run r06. Two of them are caught in the function checks of commit 0b314c7, again with the design left alone:
@@ -304,7 +334,7 @@ At the functional periods the second mutant costs no wait state at all, because 
 
 A clear of a slot by a crossing that reads nothing (no BCID, or a mismatch) changes no result in any short case. It matters only when the same slot and tag are read 1,024 crossings later with no other clear of that slot in between, which no case reaches.
 
-Reset upsets are emulated by forcing the core's synchronized reset for one whole core cycle. Shorter pulses, and a core reset in the cycle in which the APB side takes a read's data, were not simulated. The second would be a plain hazard of an asynchronous reset of the acknowledge word.
+Reset upsets are emulated by forcing the core's synchronized reset for one whole core cycle, and shorter pulses were not simulated. The reset crossing bench models a late reset only in the RTL, with delays chosen by hand, not with the layout's own reset arrival times.
 
 The tag compare of the charge buffers cannot change a result in simulation, because the arrival window and the slot clears already guarantee that a word with its written bit set carries its crossing's tag. It stays, because it is what rejects a word whose tag an upset has changed in the SRAM, which no simulation of the RTL can produce.
 
