@@ -96,13 +96,13 @@ The specification allows a drop of 3% of the 1.2 V supply on each rail, from the
      - Left to the chip's grid
      - Run
    * - ``base``
-     - 0.171% (2.05 mV on VDD)
-     - 2.83% (33.9 mV)
-     - run record r13
+     - 0.186% (2.24 mV on VDD)
+     - 2.81% (33.8 mV)
+     - run record r19
    * - ``final``
-     - 0.216% (2.60 mV on VSS)
-     - 2.78% (33.4 mV)
-     - run record r13
+     - 0.149% (1.79 mV on VDD)
+     - 2.85% (34.2 mV)
+     - run record r19
 
 Both revisions take the same rails, so keep the chip's own drop down to the feed points within 2.78% (33.4 mV). In both revisions the worst points are clock buffers at the south channel's west mouth (x = 718 to 768 um, y = 828 to 1,006 um), where the block leaves out its via stacks from the straps down to the cell rails and feeds that area from the stacks on either side.
 
@@ -125,77 +125,77 @@ To balance the chip's tree against the block, drive each clock pin so that your 
    * - ``base``
      - ``core_clk``
      - slow
-     - 2.176
-     - 0.261
-     - 0.614
+     - 1.819
+     - 0.215
+     - 0.411
    * - ``base``
      - ``core_clk``
      - typ
-     - 1.387
-     - 0.173
+     - 1.161
+     - 0.118
      - not measured
    * - ``base``
      - ``core_clk``
      - fast
-     - 0.935
-     - 0.125
-     - 0.277
+     - 0.785
+     - 0.069
+     - 0.171
    * - ``base``
      - ``apb_clk``
      - slow
-     - 0.546
-     - 0.015
-     - 0.020
+     - 0.524
+     - 0.007
+     - 0.013
    * - ``base``
      - ``apb_clk``
      - typ
-     - 0.347
-     - 0.021
+     - 0.331
+     - 0.010
      - not measured
    * - ``base``
      - ``apb_clk``
      - fast
-     - 0.231
-     - 0.018
-     - 0.024
+     - 0.219
+     - 0.009
+     - 0.016
    * - ``final``
      - ``core_clk``
      - slow
-     - 2.086
-     - 0.107
-     - 0.405
+     - 1.870
+     - 0.165
+     - 0.425
    * - ``final``
      - ``core_clk``
      - typ
-     - 1.332
-     - 0.095
+     - 1.198
+     - 0.102
      - not measured
    * - ``final``
      - ``core_clk``
      - fast
-     - 0.904
+     - 0.818
      - 0.078
-     - 0.193
+     - 0.173
    * - ``final``
      - ``apb_clk``
      - slow
-     - 0.538
-     - 0.022
-     - 0.029
+     - 0.523
+     - 0.014
+     - 0.019
    * - ``final``
      - ``apb_clk``
      - typ
-     - 0.343
-     - 0.024
+     - 0.330
+     - 0.016
      - not measured
    * - ``final``
      - ``apb_clk``
      - fast
-     - 0.228
-     - 0.019
-     - 0.025
+     - 0.219
+     - 0.014
+     - 0.021
 
-Mean latency and the port registers' distance from it are sign-off's, from run record r13. The mean is the clock's mean arrival inside the block, and the port registers' figure is the largest distance from it among the 755 registers of ``core_clk`` and the 80 of ``apb_clk`` that the data ports reach without another register between. The spread, from the earliest to the latest register, is the flow's own, from its final report on the same layouts and the same extraction as sign-off's, whose mean latency it matches within 1 ps. It covers every register of the clock (11,268 of ``core_clk`` in ``base``, 11,665 in ``final``, and 88 of ``apb_clk``) and leaves out the clock gates and the SRAMs, whose clock pins lead their capture registers by up to 0.22 ns in ``base`` and 0.51 ns in ``final`` at the slow corner. The flow times no typ corner. The two revisions differ by up to 90 ps in mean latency, so balance the chip to the revision that it holds. Sign-off's ``clock_skew_ns`` is 0.614 ns in ``base`` and 0.405 ns in ``final``, above the 0.30 ns that release 1.1 aimed at. The spreads are those of the flow's clock report as run record r12 corrected it; until then it counted the SRAMs' 17 clock pins among the registers, and gave 0.673 and 0.720 ns at the slow corner on the layouts of runs r10 and r11.
+Mean latency and the port registers' distance from it are sign-off's, from run record r19. The mean is the clock's mean arrival inside the block, and the port registers' figure is the largest distance from it among the 756 registers of ``core_clk`` and the 82 of ``apb_clk`` that the data ports reach without another register between. The spread, from the earliest to the latest register, is the flow's own, from its final report on the same layouts and the same extraction as sign-off's, whose mean latency it matches within 1 ps. It covers every register of the clock (11,277 of ``core_clk`` in ``base``, 11,674 in ``final``, and 91 of ``apb_clk``) and leaves out the clock gates and the SRAMs, whose clock pins lead their capture registers by up to 0.28 ns in ``base`` and 0.50 ns in ``final`` at the slow corner. The flow times no typ corner. The two revisions differ by up to 51 ps in mean latency, so balance the chip to the revision that it holds. Sign-off's ``clock_skew_ns`` is 0.412 ns in ``base`` and 0.426 ns in ``final``, above the 0.30 ns that release 1.1 aimed at.
 
 Give ``pad_sof`` for every bunch crossing, also while links are down, because every frame advances the block's local BCID, and a gap in the frames costs a few crossings until it realigns. A candidate leaves exactly 32 ``clk`` cycles after the crossing's last pad word in both revisions.
 
@@ -212,7 +212,7 @@ The resets ``rst_n`` (core domain) and ``apb_rst_n`` (APB domain) are active low
      - What keeps running
    * - ``rst_n`` alone
      - the pipeline, the counters, the configuration (to its reset values), the written bits of the charge buffers and the local BCID; ``cand_valid`` is held low
-     - the APB domain, which answers ``ID`` and ``STATUS`` and holds every other transfer with ``apb_pready`` low until the core reset has ended, then makes it once
+     - the APB domain, which answers ``ID`` and ``STATUS`` and holds every other transfer with ``apb_pready`` low until the core reset has ended, then makes it once. ``apb_pready`` can pulse between two ``apb_clk`` edges as the reset is asserted, and only its value at a rising edge counts
    * - ``apb_rst_n`` alone
      - the APB slave and ``STATUS``; a transfer in progress is abandoned, and a write of that transfer may or may not have taken effect
      - the trigger, with its configuration, and candidates keep their fixed latency
@@ -220,11 +220,11 @@ The resets ``rst_n`` (core domain) and ``apb_rst_n`` (APB domain) are active low
      - everything above
      -
 
-The SRAM contents are kept by every reset, and the band map is never cleared, so you must load it after power-up. At power-up, assert both resets and release them in either order, then load the band map and the configuration and clear ``STATUS.CORE_RESET_SEEN`` by writing 1. After any later core reset, reload the configuration and check ``STATUS.CORE_RESET_SEEN``, which also records a core reset that an upset in the block caused. Note that a band map ``HIGH`` write that was in progress when a core reset came is made again after it with a cleared low half, so reload that entry too. The specification, Resets, gives the full behaviour.
+The SRAM contents are kept by every reset, and the band map is never cleared, so you must load it after power-up. At power-up, assert both resets and release them in either order, then load the band map and the configuration and clear ``STATUS.CORE_RESET_SEEN`` by writing 1. After any later core reset, reload the configuration and check ``STATUS.CORE_RESET_SEEN``, which also records a core reset that an upset in the block caused. Note that a band map ``HIGH`` write that was in progress when a core reset came can leave a partly cleared word in its entry and is made again after it with a cleared low half, so reload that entry too. No other entry changes. The specification, Resets, gives the full behaviour.
 
-In test mode, with ``test_mode`` high, both resets bypass their synchronizers and act directly on every register of their domain, also while the clock is stopped (the specification, Resets in test mode).
+In test mode, with ``test_mode`` high, both resets bypass their synchronizers and act directly on every register of their domain that has a reset, also while the clock is stopped, and no SRAM cycle starts while ``rst_n`` is low (the specification, Resets in test mode).
 
-Inside the block the core reset, the APB domain's resets, the configuration copies' resets and ``scan_en`` each reach their registers through a buffer tree of their own, which the flow plans from the registers' places (the specification, Reset and scan-enable trees). At the slow corner the core reset reaches every register within 2.12 ns of its tree's first buffer in ``base`` and 2.72 ns in ``final``, ``scan_en`` within 2.28 and 2.44 ns, and the worst recovery slack is 3.93 and 3.60 ns, in ``shift`` (run record r13). In test mode a reset that you assert at ``rst_n`` reaches the registers through the same tree.
+Inside the block the core reset, the APB domain's resets, the configuration copies' resets and ``scan_en`` each reach their registers through a buffer tree of their own, which the flow plans from the registers' places (the specification, Reset and scan-enable trees). At the slow corner the core reset reaches every register within 2.86 ns of its tree's first buffer in ``base`` and 2.82 ns in ``final``, ``scan_en`` within 2.77 and 3.06 ns, and the worst recovery slack is 4.03 and 3.88 ns, in ``shift`` (run record r19). In test mode a reset that you assert at ``rst_n`` reaches the registers through the same tree.
 
 Scan
 ====
@@ -298,16 +298,16 @@ The two revisions differ only inside the block and in what the chip's software s
      - written and read back, without effect
      - drops a candidate whose quality is above it, counted in ``CNT_QUALITY``; the reset value of 255 drops nothing
    * - Cells after synthesis
-     - 49,717
-     - 52,588
+     - 49,941
+     - 52,692
    * - Placed cells, without fill
-     - 62,586
-     - 65,886
+     - 61,888
+     - 65,883
    * - Power on the ``workload`` run
-     - 44.7 mW, of which 11.3 mW in the clock tree
-     - 45.9 mW, of which 11.4 mW in the clock tree
+     - 44.7 mW, of which 11.2 mW in the clock tree
+     - 46.3 mW, of which 11.7 mW in the clock tree
 
-The cell counts and power come from run record r13. Both counts include 912 spare cells and their ties (the specification, Spare cells). Outline, pins, supply straps and the latency of 32 cycles are the same in both revisions.
+The cell counts and power come from run record r19. Both counts include 912 spare cells and their ties (the specification, Spare cells). Outline, pins, supply straps and the latency of 32 cycles are the same in both revisions.
 
 ECO 1
 =====
@@ -319,7 +319,7 @@ ECO 1
 
 Inside the block a spare flop now holds ``few_layers_e29`` (the specification, ECO 1). It is clocked by ``core_clk`` and reset by the core reset, but it is in no scan chain, so the scan chains, their order and the ``scan_in`` and ``scan_out`` pins are those of ``final``. Test patterns must be made again on ``eco1``'s netlist, because the cut register ``quality_ok`` captures through the new gates.
 
-The hand-off views of ``eco1`` are made as those of the other revisions, by ``make views VARIANT=eco1`` into ``build/eco1/views/``. Only these mask layers differ from ``final``'s GDS, counted by ``make eco-mask-layers VARIANT=eco1`` from the two GDS files (run record r18). A via is one instance of the router's via cell, which draws its cut and the metal around it.
+The hand-off views of ``eco1`` are made as those of the other revisions, by ``make views VARIANT=eco1`` into ``build/eco1/views/``. Only these mask layers differ from ``final``'s GDS, counted by ``make eco-mask-layers VARIANT=eco1`` from the two GDS files (run record r19). A via is one instance of the router's via cell, which draws its cut and the metal around it.
 
 .. list-table::
    :header-rows: 1
@@ -332,56 +332,56 @@ The hand-off views of ``eco1`` are made as those of the other revisions, by ``ma
      - Vias added
    * - 8/0
      - Metal1
-     - 58
-     - 31
+     - 63
+     - 21
      - 0
      - 0
    * - 10/0
      - Metal2
-     - 158
-     - 245
+     - 153
+     - 244
      - 0
      - 0
    * - 19/0
      - Via1
      - 0
      - 0
-     - 53
-     - 81
+     - 45
+     - 77
    * - 29/0
      - Via2
      - 0
      - 0
-     - 118
-     - 164
+     - 108
+     - 161
    * - 30/0
      - Metal3
-     - 111
-     - 224
+     - 144
+     - 244
      - 0
      - 0
    * - 49/0
      - Via3
      - 0
      - 0
-     - 16
-     - 50
+     - 36
+     - 67
    * - 50/0
      - Metal4
-     - 9
-     - 45
+     - 37
+     - 69
      - 0
      - 0
    * - 66/0
      - Via4
      - 0
      - 0
-     - 0
-     - 25
+     - 18
+     - 12
    * - 67/0
      - Metal5
-     - 0
-     - 21
+     - 12
+     - 12
      - 0
      - 0
 
@@ -428,7 +428,7 @@ Views
      - the block as one cell, with its port arcs in functional mode
      - place and route, and static timing of the chip
 
-The corners are the ones that sign-off times. The standard cells' Liberty comes from the platform, as in sign-off, and the SRAMs' from the PDK. The parasitics are extracted once with the kit's nominal rules, and their capacitance is scaled as sign-off scales it.
+The corners are the ones that sign-off times. The Liberty of the standard cells and the SRAMs is the PDK's own, which synthesis, the flow and sign-off read too (the ``liberty`` entry of the sign-off configuration). The parasitics are extracted once with the kit's nominal rules, and their capacitance is scaled as sign-off scales it.
 
 .. list-table::
    :header-rows: 1

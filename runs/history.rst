@@ -54,6 +54,11 @@ Release 1.2
 
 Release 1.2 treats ``final``'s layout as taped out and adds ECO 1, the first change after tapeout (run record r18). It exempts fits of fewer than three used layers from the quality cut, made in metal only on 19 of the spare cells that release 1.1 placed. The RTL, model and testbench change is ``eco/eco1.patch``, which make applies to a copy of the frozen sources, so that make still rebuilds ``base`` and ``final`` as before. The ECO is a scripted stage on ``final``'s routed database that routes only the nets whose pins changed, with four nets whose wires blocked the spares' pins, and holds every other wire. Sign-off of ``eco1`` gave SIGNOFF PASS with its frozen check showing a metal-only change, and the four targets of release 1.1 stay open as they were.
 
+Release 1.3
+===========
+
+Release 1.3 mends two reset crossings and the Liberty that the flow timed against, and lays out all three revisions again, on commit 58bdcec (run record r19). A core reset near the ``apb_clk`` edge that took a transfer's acknowledge could complete the transfer with cleared data (DR-54), and a core reset could start an SRAM cycle from partly cleared pins, in test mode at the edge at which ``scan_en`` fell and in functional mode where the reset reached the command address before the SRAM's enable register (DR-55). Synthesis and the flow now read the Liberty that sign-off reads, named once in the sign-off configuration (DR-56). ``base`` and ``final`` were built again from synthesis with the same floorplan, pins and settings, and ``eco1`` is ECO 1 made again by the same stage on the new ``final`` layout, with the same 19 spare cells. The reset crossing bench (``make reset-cross``) fails on release 1.2's RTL and passes on this one.
+
 Not run
 =======
 

@@ -2,7 +2,7 @@
 Run table
 =========
 
-Each row is a run that decided something. Its record is the file named in the first column. ``signoff.csv`` holds sign-off's figures as ``signoff run ... --record`` wrote them, last in run r13 for ``base`` and ``final`` and in run r18 for ``eco1``. Timing is at the slow corner with OCV and uncertainty unless the record says otherwise.
+Each row is a run that decided something. Its record is the file named in the first column. ``signoff.csv`` holds sign-off's figures as ``signoff run ... --record`` wrote them, last in run r19 for all three revisions. Timing is at the slow corner with OCV and uncertainty unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +178,12 @@ Each row is a run that decided something. Its record is the file named in the fi
      - final's global routes, not run again
      - 0
      - 1,300,908 cells, 4,818,636 core, as ``final``
+   * - r19_reset_mend
+     - 58bdcec
+     - every revision laid out again after the reset crossing mends and the one Liberty setting, clean ``make signoff`` (PASS for each, 28, 29 and 29 checks; the views check missed one item in ``final`` and ``eco1``)
+     - +0.302 (``base``), +0.174 (``final``), +0.175 (``eco1``)
+     - 0.0
+     - +0.036, +0.017, +0.015 (fast)
+     - 41 and 121 tracks (pinned seed)
+     - 0
+     - 1,238,711 and 1,301,074 cells, 4,818,636 core
