@@ -31,7 +31,7 @@ Each row of the table below is a case that failed in a review of the design, its
    * - DR-4
      - One upset changes entry 0x63's first group for layer 5 from 20 to 21, and every candidate from that tower misses its hits until the map is reloaded. A core reset during an APB band map write clears the SRAM's pin registers asynchronously inside the macro's setup window.
      - medium
-     - Two parity bits in every band map word, written by the APB path and checked at the fetch. An error drops the candidate, is counted, and keeps the tower for the host. The pin registers have no asynchronous clear, and in functional mode ``MEN`` drops at a clock edge in reset. DR-55 keeps their sources from feeding them a partly cleared write.
+     - Two parity bits in every band map word, written by the APB path and checked at the fetch. An error drops the candidate, is counted, and keeps the tower for the host. The pin registers have no asynchronous clear, and in functional mode ``MEN`` drops at a clock edge in reset. DR-55 keeps their sources from feeding them a partly cleared address.
      - ``+test=parity``, ``+test=resets``
    * - DR-5
      - The cell table summed to 31,300 before scan, but tie cells for 2,254 SRAM tie-off pins, clock leaf buffers, scan-enable buffers and about 470 SRAM hold delays add at least 1,590 cells.

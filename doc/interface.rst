@@ -192,7 +192,7 @@ At the functional periods, a band map access that finds the previous acknowledge
 
 A write to a core-domain register other than the band map takes effect at core edge W. The APB slave raises its request at the rising edge of ``apb_clk`` that samples the transfer's first access cycle (``apb_psel`` and ``apb_penable`` high), or later if the acknowledge of the previous transfer is still seen high then. W is the fourth rising edge of ``clk`` after that edge of ``apb_clk``, and it is also the edge that raises the core's acknowledge. This holds in simulation with clock edges that never coincide. In silicon the request's synchronizer can take one more ``clk`` edge when the two clock edges fall close together, so W may then be one edge later.
 
-An access to an address that is not in the map completes with ``apb_pslverr`` high, and a read of it returns zero. Addresses are decoded in the core domain, so such an access waits during a core reset like any access other than ``ID`` and ``STATUS``. Outside a read's completion ``apb_prdata`` keeps the last data read, and ``apb_pslverr`` is low. An APB reset clears ``apb_prdata`` to zero. A write to a read-only register is ignored without an error, and a read of ``TMR_INJECT`` returns zero.
+An access to an address that is not in the map completes with ``apb_pslverr`` high, and a read of it returns zero. Addresses are decoded in the core domain, so such an access waits during a core reset like any access other than ``ID`` and ``STATUS``. Outside a read's completion ``apb_prdata`` keeps the last data read, or the answer of a read that a core reset then kept from completing, and ``apb_pslverr`` is low. An APB reset clears ``apb_prdata`` to zero. A write to a read-only register is ignored without an error, and a read of ``TMR_INJECT`` returns zero.
 
 Registers
 =========

@@ -371,7 +371,7 @@ Resets
 
 A core reset alone clears the pipeline, the counters, the written bits, the local BCID and the configuration (to reset values), and holds ``cand_valid`` low. Pad words and strips sampled during the reset are ignored. The SRAM contents are kept, but every charge buffer word reads as zero until it is written again, because its written bit is cleared. The core side of the handshake is cleared with the rest of the core domain, so its acknowledge falls, but the acknowledge word keeps its value.
 
-No SRAM cycle starts with pins that a core reset has partly cleared. The SRAMs' pin registers have no reset, so no pin changes inside the macro's setup window, and in functional mode each enable register drops at the first clock edge at which it sees the reset. The registers that give a write its address, the command address for the band map and the strip port's group, charge and BCID registers for the charge buffers, have no reset either. A cycle that starts while the reset spreads through the block is therefore either a read or the write that was under way, at its own address, and every other band map entry and charge buffer word keeps its content. The band map holds the host and pipeline addresses in pin registers of their own and chooses between them behind the registers, by the one register that also allows the write. Note that the data of a band map write under way can be partly cleared, so you must reload that entry (see below).
+No SRAM cycle starts at an address that a core reset has partly cleared. The SRAMs' pin registers have no reset, so no pin changes inside the macro's setup window, and in functional mode each enable register drops at the first clock edge at which it sees the reset. The registers that give a write its address, the command address for the band map and the strip port's group, charge and BCID registers for the charge buffers, have no reset either. A cycle that starts while the reset spreads through the block is therefore either a read or the write that was under way, at its own address, and every other band map entry and charge buffer word keeps its content. The band map holds the host and pipeline addresses in pin registers of their own and chooses between them behind the registers, by the one register that also allows the write. Note that the data of a band map write under way can be partly cleared, so you must reload that entry (see below).
 
 The first crossing with a BCID after a core reset locks the local BCID and gives no candidate. Strips are written from its clear edge (E14) on. With crossings three cycles apart, the next three crossings therefore keep only the strips sampled from their E9, E6 and E3 on, and the fourth after it is the first whose whole arrival window is open.
 
