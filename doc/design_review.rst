@@ -196,7 +196,7 @@ Each row of the table below is a case that failed in a review of the design, its
    * - DR-32
      - The timing model counts each input's wire twice: the chip's driver sees its whole capacitance at the pin, and the model also times an ideal ramp through its resistance, which made the model's clock about 3 ps late at the slow corner. Lumping the wire into the pin brings the clock path within 0.1 ps of flat timing, but then shows a second error of the model writer, whose setup tables for ``apb_paddr[3]`` and a few other APB inputs lie 5 to 15.5 ps above its own timing, and ``base`` fails the views check at 11.6 ps.
      - low
-     - Not changed. The views check passes within its 10 ps bar without the change, at 9.9 ps on ``apb_paddr[3]`` in ``base`` (run records r10 and r11), so the next layout change can push it over.
+     - Not changed. The views check passed within its 10 ps bar without the change, at 9.9 ps on ``apb_paddr[3]`` in ``base`` (run records r10 and r11). Release 1.3's ``final`` and ``eco1`` miss it there by 0.1 ps, which stands in ``signoff/pending`` (run record r19).
      - ``make check-views`` of runs r10 and r11
    * - DR-33
      - The flow's clock report took the SRAMs' clock pins for registers, because the router's timer does not mark the SRAMs as macros, so its spread ran from an SRAM's led clock pin (0.673 ns for ``base`` in run r10, where sign-off read 0.610 ns).

@@ -62,4 +62,4 @@ Release 1.3 mends two reset crossings and the Liberty that the flow timed agains
 Not run
 =======
 
-No release has run the kit's extra DRC rules, which sign-off leaves out above 10,000 cells, or density, which is left to the chip's fill. The SRAMs' insides are black boxes in DRC and LVS. The timing model's known errors stay inside the views check's 10 ps and are described in the design review (DR-32).
+No release has run the kit's extra DRC rules, which sign-off leaves out above 10,000 cells, or density, which is left to the chip's fill. The SRAMs' insides are black boxes in DRC and LVS. The timing model's known errors are described in the design review (DR-32); on release 1.3's layouts one of them takes ``apb_paddr[3]`` 0.1 ps beyond the views check's 10 ps in ``final`` and ``eco1``, which stands in ``signoff/pending``.

@@ -32,7 +32,7 @@ From a clean clone of commit 58bdcec, ``make signoff SIGNOFF_ARGS=--record`` bui
    FAIL liberty slow: 1668 port checks, 1 differ by more than 10 ps, 6 untimed in both
      apb_paddr[3] setup model 10.7348 ns, flat 10.7449 (-10.1 ps)
 
-The model errs by 0.1 ps beyond the check's limit, on the pessimistic side, with 10.7 ns of slack. It was not mended, and the check was left as it is. The clone had no locked files beside it, so the lock check had nothing to compare there; in the project's checkout ``signoff lock`` passed. The figures that this run wrote into ``runs/signoff.csv`` are the ones committed with this record. The pictures are from this run's build.
+The model errs by 0.1 ps beyond the check's limit, on the pessimistic side, with 10.7 ns of slack. It was not mended, and the check was left as it is. The item was listed in ``signoff/pending`` after this run, under ``check_views_liberty``. The clone had no locked files beside it, so the lock check had nothing to compare there; in the project's checkout ``signoff lock`` passed. The figures that this run wrote into ``runs/signoff.csv`` are the ones committed with this record. The pictures are from this run's build.
 
 .. list-table::
    :header-rows: 1
