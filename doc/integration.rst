@@ -486,83 +486,192 @@ Each item prints a PASS or FAIL line, and the last line counts them. ``CHECK_VIE
 
 ``make check-views-selftest`` changes one view in a copy and checks that the check fails on the item that the change concerns. The cases are a slow SPEF with 25% more capacitance, an SDC without a clock uncertainty, an SDC that sources sign-off's helper, a fast model that is the slow one, a fast model with a broken table, no LEF, and a report of another layout or none.
 
-Results on base
----------------
+Results
+-------
 
-These figures come from ``make check-views`` at commit ``da716bf``, on the views of the base layout and a sign-off timing run of that layout. The whole check took 66 s with 4 threads, and the self-test 105 s.
+These figures come from ``make check-views`` in run r20, a clean ``make signoff`` of commit 9ce7abe, on the views of each revision's final layout and sign-off's timing of it. Every item passes in ``base``, and ``final`` and ``eco1`` fail one item of the liberty group, which stands in ``signoff/pending``. Static timing of the views gives sign-off's worst slack within 2.7 ps in every mode and corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
+   * - Revision
+     - Mode
      - Corner
      - Setup slack, views (ns)
      - Setup slack, sign-off (ns)
      - Hold slack, views (ns)
      - Hold slack, sign-off (ns)
-   * - func
+   * - ``base``
+     - func
      - slow
-     - 0.9245
-     - 0.9245
-     - 0.1953
-     - 0.1953
-   * - func
+     - 0.3018
+     - 0.3018
+     - 0.1828
+     - 0.1828
+   * - ``base``
+     - func
      - typ
-     - 2.5866
-     - 2.5851
-     - 0.1561
-     - 0.1561
-   * - func
+     - 2.4461
+     - 2.4436
+     - 0.1107
+     - 0.1107
+   * - ``base``
+     - func
      - fast
-     - 3.0577
-     - 3.0592
-     - 0.0976
-     - 0.0976
-   * - shift
+     - 2.9880
+     - 2.9879
+     - 0.0355
+     - 0.0355
+   * - ``base``
+     - shift
      - slow
-     - 1.7237
-     - 1.7222
-     - 0.2937
-     - 0.2937
-   * - shift
+     - 4.0101
+     - 4.0118
+     - 0.1829
+     - 0.1829
+   * - ``base``
+     - shift
      - typ
-     - 4.8672
-     - 4.8658
-     - 0.1842
-     - 0.1842
-   * - shift
+     - 5.9700
+     - 5.9675
+     - 0.1106
+     - 0.1106
+   * - ``base``
+     - shift
      - fast
-     - 6.6459
-     - 6.6474
-     - 0.0976
-     - 0.0976
+     - 7.1226
+     - 7.1225
+     - 0.0355
+     - 0.0355
+   * - ``final``
+     - func
+     - slow
+     - 0.1744
+     - 0.1744
+     - 0.1622
+     - 0.1602
+   * - ``final``
+     - func
+     - typ
+     - 2.7536
+     - 2.7525
+     - 0.0719
+     - 0.0722
+   * - ``final``
+     - func
+     - fast
+     - 3.1297
+     - 3.1278
+     - 0.0153
+     - 0.0165
+   * - ``final``
+     - shift
+     - slow
+     - 3.8839
+     - 3.8834
+     - 0.1622
+     - 0.1602
+   * - ``final``
+     - shift
+     - typ
+     - 5.9121
+     - 5.9110
+     - 0.0719
+     - 0.0722
+   * - ``final``
+     - shift
+     - fast
+     - 7.1071
+     - 7.1052
+     - 0.0153
+     - 0.0165
+   * - ``eco1``
+     - func
+     - slow
+     - 0.1749
+     - 0.1749
+     - 0.1612
+     - 0.1602
+   * - ``eco1``
+     - func
+     - typ
+     - 2.7516
+     - 2.7512
+     - 0.0716
+     - 0.0711
+   * - ``eco1``
+     - func
+     - fast
+     - 3.1288
+     - 3.1261
+     - 0.0145
+     - 0.0150
+   * - ``eco1``
+     - shift
+     - slow
+     - 3.8818
+     - 3.8831
+     - 0.1612
+     - 0.1602
+   * - ``eco1``
+     - shift
+     - typ
+     - 5.9105
+     - 5.9101
+     - 0.0716
+     - 0.0711
+   * - ``eco1``
+     - shift
+     - fast
+     - 7.1062
+     - 7.1035
+     - 0.0145
+     - 0.0150
 
-The files, report, sdc, read and timing groups pass. The liberty group fails at every corner. Of 1,668 port checks, these differ from flat timing by more than 10 ps:
+The liberty group compares 1,668 port slacks at each corner, the setup and hold of every port but the clocks. Six are untimed in the model and in flat timing alike: the hold of ``rst_n`` and ``apb_rst_n``, and both checks of ``apb_paddr[1:0]``, which reach no logic. The largest differences, model against flat timing, are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Checks over 10 ps
-     - Ports
-     - Setup, model against flat
-     - Hold, model against flat
-   * - slow
-     - 188
-     - 102
-     - down to -110.5 ps
-     - up to +93.9 ps
-   * - typ
-     - 148
-     - 81
-     - down to -80.2 ps
-     - up to +60.4 ps
-   * - fast
-     - 129
-     - 71
-     - down to -49.6 ps
-     - up to +38.3 ps
+   * - Revision
+     - Corner
+     - Setup
+     - Hold
+   * - ``base``
+     - slow
+     - +7.2 ps, ``apb_rst_n``
+     - -4.3 ps, ``apb_paddr[2]``
+   * - ``base``
+     - typ
+     - -4.5 ps, ``apb_prdata[14]``
+     - -3.5 ps, ``apb_penable``
+   * - ``base``
+     - fast
+     - -3.1 ps, ``apb_prdata[26]``
+     - -2.5 ps, ``apb_penable``
+   * - ``final``
+     - slow
+     - -10.1 ps, ``apb_paddr[3]``
+     - -6.1 ps, ``strip_bcid[95]``
+   * - ``final``
+     - typ
+     - -8.2 ps, ``apb_paddr[3]``
+     - -4.8 ps, ``strip_bcid[71]``
+   * - ``final``
+     - fast
+     - -5.2 ps, ``apb_paddr[3]``
+     - -3.8 ps, ``strip_bcid[9]``
+   * - ``eco1``
+     - slow
+     - -10.1 ps, ``apb_paddr[3]``
+     - -6.1 ps, ``strip_bcid[95]``
+   * - ``eco1``
+     - typ
+     - -8.2 ps, ``apb_paddr[3]``
+     - -4.8 ps, ``strip_bcid[71]``
+   * - ``eco1``
+     - fast
+     - -5.2 ps, ``apb_paddr[3]``
+     - -3.8 ps, ``strip_bcid[9]``
 
-Nearly all of them are ``strip_charge``, ``strip_bcid`` and ``strip_group`` inputs whose nets run far into the block without a buffer, up to 0.32 pF, and a few ``scan_in`` bits. A Liberty pin holds such a net as one capacitance, so your driver sees the whole load at once, and the model's arcs then take a longer internal delay than flat timing does. The model is pessimistic for setup at these inputs and optimistic for hold, by the amounts above. With the driver left out of both, the same comparison is within 10 ps except for ``rst_n`` and ``apb_paddr[3]`` at slow (16.6 and 11.1 ps). The outputs agree within 4 ps. ``rst_n`` is 19 ps pessimistic at slow. The lists are in ``build/VARIANT/check_views/liberty_CORNER_misses.txt``.
-
-Until those inputs have a buffer at their pins, time the paths into them with the netlist, SPEF and SDC, and don't rely on the model's hold slack there.
+A negative figure means that the model gives less slack than flat timing. ``apb_paddr[3]`` ends at the clock gate of ``apb_prdata``, whose clock pin hangs on the ``apb_clk`` port, and its setup through the slow model of ``final`` and ``eco1`` is 10.1 ps pessimistic, beyond the check's 10 ps (the design review, DR-32). Every other port of every revision is within 7.9 ps at each corner, and the largest error on the optimistic side is ``apb_rst_n``'s setup at slow, +7.9 ps in ``final`` and ``eco1``. The port slacks are in ``build/VARIANT/check_views/flat_CORNER.txt`` and ``model_CORNER.txt``, from which the table above was taken. The check's misses are listed in ``build/VARIANT/check_views/liberty_CORNER_misses.txt``.
