@@ -187,3 +187,12 @@ Each row is a run that decided something. Its record is the file named in the fi
      - 41 and 121 tracks (pinned seed)
      - 0
      - 1,238,711 and 1,301,074 cells, 4,818,636 core
+   * - r20_rebuild
+     - 9ce7abe
+     - release 1.3 rebuilt from a clean clone on another machine, clean ``make signoff`` without ``--record`` (PASS for each, 29, 30 and 30 checks, ``record`` included; the views check missed the same item in ``final`` and ``eco1``)
+     - +0.302 (``base``), +0.174 (``final``), +0.175 (``eco1``)
+     - 0.0
+     - +0.036, +0.017, +0.015 (fast)
+     - 41 and 121 tracks (pinned seed), as r19
+     - 0
+     - as r19
